@@ -1,0 +1,270 @@
+===============================
+Cormorant-TRM integration notes
+===============================
+
+``cormorant_trm`` is a hard macro, one flat level, with an L-shaped outline.
+Its bounding box is about 176 x 176 um, and the 79 x 79 um notch at the
+northeast corner holds the address translation unit. The chip places four
+instances, one per fabric egress port. The hand-off contains the GDS, an LEF
+abstract with the notch obstructed on every layer, Liberty views, the netlist,
+SPEF, the SDC of each mode and the pin order. Timing in the Liberty views rests
+on macro models that have only a typical view, so it is an estimate.
+
+
+Pins
+====
+
+There are 1,772 signal pins, on M4 along the west and east edges and on M5
+along the north and south edges, in bit order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Edge
+     - Pins
+     - Contents, in order
+   * - West, 176 um
+     - 806
+     - from north to south: completion header and control, fabric request
+       port, completion data
+   * - South, 176 um
+     - 652
+     - host data in slice order under the coalescing block, host header and
+       control, then the core clocks, ``core_rst_n`` and ``rate_sel`` at the
+       clock corridor (x 85 to 97)
+   * - Notch, west and south edges
+     - 172
+     - translation unit request port
+   * - South arm, east edge
+     - 106
+     - ring input and output, ``ring_node_id``, ``clk_ring``, ``ring_rst_n``
+   * - North
+     - 36
+     - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+
+The supply pins VDD and VSS are the M9 straps. Signals use M1 to M7, so M8 and
+M9 above the block carry the block's own grid.
+
+Each data port is registered at its pins. The port budgets assume the outside
+shares in the table below, counted from the mean clock arrival at the block's
+port registers, with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load on every
+port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Ports
+     - Outside share
+     - Of the period of
+   * - ``fab_cpl_*``, ``fab_req_*``
+     - 50%
+     - the core clock
+   * - ``xlat_req_*``
+     - 40%
+     - the core clock
+   * - ``host_cpl_*``
+     - 45%
+     - the core clock
+   * - ``ring_*``
+     - 40%
+     - ``clk_ring``
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``
+     - 50%
+     - ``clk_scan``
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - 50%
+     - ``clk_ring``
+   * - every other port
+     - 50%
+     - the clock that the SDC names for it
+
+The chip clock tree must therefore deliver the partners' clocks aligned with
+the block's port registers. The block's insertion delay (target 350 ps from
+its clock pins, measured value in the README's results table) is part of the
+latency that the chip tree balances.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Pin
+     - Period
+     - Requirement
+   * - ``clk_a``
+     - 1.0 ns
+     - core PLL, 50% duty cycle, may be absent in reduced mode
+   * - ``clk_b``
+     - 1.6 ns
+     - PHY-side PLL, asynchronous to ``clk_a``, 50% duty cycle, may be absent
+       in fast mode
+   * - ``clk_ring``
+     - 10 ns
+     - runs in every mode, including scan shift
+   * - ``clk_scan``
+     - 10 ns
+     - test pin, needed only in shift mode
+
+The block builds its core clock with two glitch-free muxes. The narrowest pulse
+that they pass is half the ``clk_a`` period, so any duty-cycle error of
+``clk_a`` shortens it one for one. A selected clock must run during a reset,
+and both rate clocks must run during a switchover.
+
+
+Resets and power-on
+===================
+
+Both resets assert asynchronously and may be released asynchronously.
+``core_rst_n`` must be held low for at least 4 cycles of the selected core
+clock (4 ns on ``clk_a``, 6.4 ns on ``clk_b``), and ``ring_rst_n`` for at least
+4 ``clk_ring`` cycles (40 ns), with the clocks running. The derivation, and what
+each reset alone does, are in "Cormorant-TRM specification", section
+"Resets".
+
+A power-on follows these steps.
+
+1. Hold ``core_rst_n`` and ``ring_rst_n`` low, with ``rate_sel`` at its boot
+   value, ``scan_mode`` and ``scan_en`` at 0, until the clocks are stable, and
+   then for at least 4 ``clk_ring`` cycles more.
+2. Release ``ring_rst_n`` and program the ring registers: ``BRIDGE``,
+   ``FUNC_MAP``, ``QUOTA0`` to ``QUOTA7``, ``ORDER_EN``, ``ORDER_SLOTS`` and
+   ``HOLDOFF``.
+3. Release ``core_rst_n``. ``STATUS`` bit 0 rises once the configuration is
+   loaded, and bit 1 falls when the hold-off ends. Requests are granted from
+   then on.
+
+A core reset loses every request that the block has taken and not completed,
+so the requesters must recover them, for example by their own completion
+timeout. A ring reset alone sets ``BRIDGE`` back to 0. With requests
+outstanding under another bus and device number it must be followed by a core
+reset, because their completions no longer match and their contexts stay busy.
+After any ring reset the registers must be programmed again.
+
+``rate_sel`` and ``scan_mode`` must not change while ``core_rst_n`` is low,
+because the muxes are reset to the input that their select chooses.
+
+
+Straps
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Pin
+     - Use
+   * - ``rate_sel``
+     - 0 for fast mode on ``clk_a``, 1 for reduced mode on ``clk_b``. Set at
+       boot, and changed at runtime only by the switchover procedure.
+   * - ``ring_node_id``
+     - number of this node on the register ring, which selects the register
+       window ``addr[15:14]``. Static, and different for the four instances.
+   * - ``scan_mode``
+     - 0 in functional use, 1 for scan shift.
+
+
+Rate switchover
+===============
+
+The rate can change at runtime with traffic paused. The steps and the wait are
+given in "Cormorant-TRM specification", section "Rate switchover". The chip
+must provide the following.
+
+* A way to pause all four core interfaces at once, with the translation unit
+  holding ``xlat_req_valid`` low, the fabric holding ``fab_cpl_valid`` and
+  ``fab_req_ready`` low, and host transmit holding ``host_cpl_ready`` low.
+  Requests and completions may remain outstanding.
+* The interface partners move to the new clock together with ``rate_sel``.
+* Both ``clk_a`` and ``clk_b`` run from the change of ``rate_sel`` until the
+  wait has passed, and ``core_rst_n`` is not asserted in that time.
+
+The ring keeps running through a switchover. ``HOLDOFF`` counts core cycles,
+so a hold-off started in reduced mode lasts 1.6 times as long.
+
+
+Scan
+====
+
+The block has 17 chains. Chains 0 to 15 hold the core flip-flops and shift on
+``clk_scan``, and chain 16 holds the ring node's flip-flops and shifts on
+``clk_ring``. No chain mixes clocks. ``scan_en`` enables shifting in every
+chain and opens the clock gates, so it is timed against both ``clk_scan`` and
+``clk_ring``. The core chains are balanced, and their lengths are in the scan
+report of the build.
+
+In shift mode ``scan_mode`` is 1, ``rate_sel`` is 0, and ``clk_scan`` and
+``clk_ring`` both run at 100 MHz. The flip-flops of the clock muxes and the
+reset synchronizers are not in any chain. The macros are clocked during shift
+and their contents are undefined afterwards. Both resets must be applied before
+functional use.
+
+
+Hold-off
+========
+
+After a core reset the block grants no request for ``HOLDOFF`` x 1024 core
+cycles, so that completions of requests sent before the reset drain first. The
+value must cover the fabric port's completion timeout *T* at the ``clk_a``
+period, so that it holds in both rate modes:
+
+``HOLDOFF >= T / (1024 x 1.0 ns)``
+
+The default of 50,000 covers 51.2 ms. ``HOLDOFF`` must be programmed before
+``core_rst_n`` is released for the first time, because the hold-off starts as
+soon as the core has loaded its configuration. The core compares the count with
+the value in use in every cycle, so a write during a hold-off changes its
+length.
+
+
+Fabric port
+===========
+
+The block expects the following of the fabric port.
+
+* Completions return the requester ID and tag of the request unchanged.
+* Completions of one request arrive in address order, split on dword
+  boundaries, and the beats of one completion are not interleaved with those of
+  another.
+* A successful completion carries data.
+* The fabric port times out lost requests. For each it returns one completion
+  with error status and with the byte count of the request's bytes not yet
+  returned, and no completion of that request follows it. Its timeout is at
+  most 67.1 ms, the longest hold-off in fast mode.
+* Any other completion is consumed and counted by the block, not forwarded.
+
+
+Translation unit
+================
+
+The block expects the following of the translation unit.
+
+* Requests are memory reads with every byte enable set, dword aligned, at most
+  4096 bytes long and not crossing a 4 KB boundary. The block does not check
+  this.
+* A request is offered only for a domain whose bit of ``xlat_req_ready`` is
+  high in that cycle. Each domain has its own ready, so a domain that cannot be
+  granted holds back only its own requests.
+* The requester ID and tag of each request are those that its host expects in
+  the completions.
+
+
+Host transmit
+=============
+
+Host transmit may hold ``host_cpl_ready`` low at any time. The block then stops
+taking completion beats from the fabric once its pipeline is full, and loses
+nothing.
+
+
+Power
+=====
+
+The static IR drop target of 3% per supply net (21 mV at 0.70 V) applies
+inside the block, measured from its M9 pins, with the macros at 3 mW per
+context bank and 3.5 mW per register file. The chip's own drop to those pins
+comes on top of it. The measured value is in the README's results table.

@@ -1,0 +1,1251 @@
+===========================
+Cormorant-TRM specification
+===========================
+
+Cormorant-TRM remaps tags and completions for one fabric egress port of the
+multi-host NTB bridge. The bridge has four of these blocks, and each serves
+eight host domains. A non-posted read from the address translation unit gets a
+new 14-bit extended tag on one of the bridge's eight functions and leaves for
+the fabric. The completions that come back are matched to their request by that
+tag, get the original requester ID and tag back, are merged into 256-byte
+completions, and go to host transmit. For a domain with ordering enabled they
+leave in request order. The block is one flat level, ``cormorant_trm``, built
+in ASAP7.
+
+The ports, header fields, register map and the outcome of every collision seen
+at the ports are given in "Cormorant-TRM interface". This document gives the
+design behind them.
+
+
+Operation
+=========
+
+A request arrives on the translation unit port together with its domain
+number. It waits in that domain's holding register until the tag allocator grants
+it. The grant takes one of the shared contexts, charges one credit of the
+domain's quota and, for an ordered domain, reserves coalescing slots and an
+ordering queue entry. The context's table entry records the original requester
+ID and tag, the byte count, the low address bits, the domain and the ordered
+flag. The request then leaves on the fabric port with the requester ID of the
+bridge function mapped to its domain and with the extended tag of its context.
+
+A completion from the fabric carries that requester ID and tag. Its tag and
+function select one table entry, whose stored key must match. The header is
+rewritten with the original requester ID and tag, and the data is realigned and
+either written into a coalescing slot or passed straight to the host port. A
+slot leaves as one completion once it holds its whole 256-byte chunk or the end
+of the request. When the last byte of a request has left the host port, the
+context is released and its credit returned.
+
+Ordered domains push every grant into their ordering queue, and only the
+request at the head of the queue may send completions to the host. All other
+domains send each request's completions in address order but independently of
+other requests.
+
+
+Sizes
+=====
+
+``CONTEXTS`` is the only sizing parameter. It is a power of two, because the
+banks, the hash and the free-context search need one. The package value is
+1024. The accepted range is 512 to 1024, and the final value is the one whose
+first placed cell count, with clock tree, hold and repair buffers included,
+comes nearest 50,000 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 44
+
+   * - Parameter
+     - 1024 contexts
+     - 512 contexts
+     - Derivation
+   * - Sets
+     - 512
+     - 256
+     - two ways, so ``CONTEXTS / 2``
+   * - Context banks
+     - 4
+     - 2
+     - 64-bit entries in 256-word macros, so ``CONTEXTS / 256``
+   * - Set index bits
+     - 9
+     - 8
+     - log2 of the set count
+   * - Domains
+     - 8
+     - 8
+     - fixed, 3-bit domain number
+   * - Functions
+     - 8
+     - 8
+     - fixed, 3-bit function number
+   * - Outstanding count
+     - 11 bits
+     - 11 bits
+     - holds 0 to 1024
+   * - Coalescing slots
+     - 32
+     - 32
+     - fixed, 256 bytes each, 8 KiB in 128 rows of 512 bits
+   * - Slot macros
+     - 8
+     - 8
+     - one 64-bit slice of every row in each 128x64 macro
+   * - Ordering queues
+     - 8 x 32
+     - 8 x 32
+     - 256 words in two 128x64 macros
+   * - Chunks per request
+     - 1 to 17
+     - 1 to 17
+     - 5 bits, see "Tag allocation"
+
+Full rate is one 64-byte completion beat per core cycle, which is 64 B/ns in
+fast mode and 40 B/ns in reduced mode. Unordered traffic holds full rate as long
+as the contexts cover the bytes in flight over one round trip. With reads of
+*S* bytes, the longest round trip at full rate is ``CONTEXTS * S / 64`` core
+cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - 256-byte reads
+     - Fast mode (1.0 ns)
+     - Reduced mode (1.6 ns)
+   * - 1024 contexts, 4096 cycles
+     - 4.1 us
+     - 6.6 us
+   * - 512 contexts, 2048 cycles
+     - 2.0 us
+     - 3.3 us
+
+A domain running alone is also limited by its quota. With 256-byte reads it
+needs one credit for every 4 cycles of round trip, so the default quota of 128
+covers 512 ns in fast mode.
+
+Ordered traffic is bounded by its slot reservations. Every chunk of an ordered
+request holds one 256-byte slot from its grant until that chunk leaves, so the
+32 slots carry at most 32 chunks, 8 KiB, per round trip. The grant condition
+keeps one slot for unordered traffic, so at most 31 chunks (7.75 KiB) are
+reserved at once, and ``ORDER_SLOTS`` can lower this further. At a 1 us round
+trip in fast mode this is about 12% of full rate. The full-rate target
+therefore applies to unordered traffic, and ordered throughput is measured and
+reported on its own.
+
+Outline
+-------
+
+The cell estimate is 11,000 scan flip-flops at 0.36 um2 (``SDFHx1``,
+1.35 x 0.27 um) and 39,000 other cells at about 0.09 um2, which is 7,470 um2.
+The macros add 5,618 um2 (four 702.2 um2 context banks and ten 280.9 um2
+register files). At the starting utilization of 53%, counted as cell and macro
+area over core area, the core needs 24,700 um2. The outline is an L whose
+notch at the northeast corner is 45% of the bounding box in each direction, so
+the L covers ``1 - 0.45^2 = 0.7975`` of the box. The box is therefore about
+31,000 um2, or 176 x 176 um, and the notch is 79 x 79 um. The outline is
+recomputed from the first synthesis.
+
+
+Units
+=====
+
+Every module is in its own file. Macros, clock gates and synchronizers are used
+only through their wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Module
+     - Function
+   * - ``cormorant_trm``
+     - top level, clock muxes and reset synchronizers
+   * - ``trm_clock_mux``
+     - glitch-free clock mux from library cells, used twice
+   * - ``trm_reset_sync``
+     - asynchronous assertion, two-stage synchronous release
+   * - ``trm_sync``
+     - two-stage synchronizer without reset
+   * - ``trm_clock_gate``
+     - integrated clock gate, test enable tied to ``scan_en``
+   * - ``trm_ctx_sram``
+     - wrapper of ``fakeram_256x64``
+   * - ``trm_slot_sram``
+     - wrapper of ``fakeregfile_128x64``, both clocks on the core clock
+   * - ``trm_req_ingress``
+     - per-domain holding registers, shared spare, readies, header fields
+   * - ``trm_tag_alloc``
+     - quotas and grant, busy bit per context, free-context search, tags
+   * - ``trm_ctx_table``
+     - hash, bank select, insert buffer, lookup and key compare
+   * - ``trm_req_egress``
+     - request header rewrite and fabric request port
+   * - ``trm_cpl_ingress``
+     - completion port register, header fields, data pipeline
+   * - ``trm_cpl_rewrite``
+     - rewritten header, final completion test
+   * - ``trm_cpl_merge``
+     - realigner, byte enables, slot write
+   * - ``trm_slot_ctl``
+     - slot allocation, reservations, byte accounting, chunk completion
+   * - ``trm_order_queue``
+     - per-domain ordering queues and in-order release
+   * - ``trm_cpl_egress``
+     - output sequencer, slot read and bypass, host port, context release
+   * - ``trm_ring_node``
+     - ring node, registers, configuration and status transfers
+
+The constants, header field positions, register offsets, the configuration and
+status structures, the table entry and the tag and hash functions are held in
+the package ``trm_pkg``, which the RTL and the testbench share.
+
+
+Tag allocation
+==============
+
+Holding registers
+-----------------
+
+Each domain has its own holding register, and one spare register is shared by
+all domains. A request is taken into its domain's register when that is empty,
+and into the spare otherwise. ``xlat_req_ready[d]`` is a register. It is high
+when the configuration is loaded and, after the current clock edge, either
+domain *d*'s register or the spare will be empty. Requests of one domain are
+granted in the order they were accepted.
+
+A domain whose head is granted in every cycle takes its next request through
+the spare in every cycle, so one domain is granted on consecutive cycles. With
+a registered ready and no spare, the ready could only rise in the cycle after a
+grant, and a domain would be granted at most every second cycle.
+
+A domain at its quota, or waiting for slots or a queue entry, holds at most its
+own register and the spare, and lowers only its own ready. The other domains
+keep their own registers and are still granted, each at most every second cycle
+while the spare is taken.
+
+Grant loop
+----------
+
+The grant decision is made in one cycle and is never split across cycles. A
+round-robin pick chooses among the domains whose head request is eligible, and
+the pointer moves past the granted domain. A head is eligible when all of the
+following hold:
+
+* ``outstanding[d] < quota[d]``.
+* A free context is on offer from the search.
+* The hold-off is over and the configuration is loaded in the core.
+* The insert buffer and the fabric request register can take the request.
+* For an ordered domain, the slot and queue conditions below hold.
+
+The grant increments ``outstanding[d]`` in the same cycle. A release, at most
+one per cycle, decrements the count of its domain at the same clock edge. Both
+can act in one cycle, and the grant check always uses the count as it was at
+the start of the cycle. A domain is therefore granted on consecutive cycles up
+to its quota.
+
+Quotas lie in 1 to 1024. The ring node clamps writes, because a quota of 0
+would hold a request for good.
+
+Slot reservation
+----------------
+
+An ordered request reserves one slot for each 256-byte chunk that it spans,
+``chunks = floor((addr[7:0] + bytes - 1) / 256) + 1``. Let *F* be the slots
+neither in use nor reserved, *O* the slots reserved or held by ordered
+requests, and *P* the chunks reserved by an ordered grant in the previous cycle
+(0 if there was none), which slot control has not yet counted. The ordered
+grant needs
+
+* ``chunks + P + 1 <= F``, and
+* ``O + P + chunks <= ORDER_SLOTS``,
+
+and a free entry in the domain's ordering queue, taking a push still in flight
+into account. The extra slot in the first condition leaves room for one
+unordered slot allocation in the same cycle. Slot control opens an unordered
+slot only when ``F - P' >= 1``, where *P'* is the reservation arriving in that
+cycle.
+
+``ORDER_SLOTS`` is clamped to 17 to 32 so that any read of up to 4 KB remains
+grantable. With the translation unit's rule that no read crosses a 4 KB
+boundary, a read spans at most 16 chunks, so the lower limit carries one chunk
+of margin.
+
+When an ordered request is refused for lack of slots, it takes priority. The
+allocator raises ``slot_hold``. While it is high, no other ordered grant is
+made and slot control opens no new unordered slot, so unordered pieces leave
+unmerged. Slots then only return to the pool, and ``slot_hold`` falls when the
+refused request is granted. Without this rule a stream of small ordered reads
+can keep a large one waiting for as long as the stream lasts.
+
+Free-context search
+-------------------
+
+A pipelined find-first search over the busy bits (two stages, 32 groups of 32)
+adds one context to the offer each cycle. The contexts on offer and the pick in
+flight count as reserved in both stages, so a context is never offered twice.
+A released context returns to the offer only through the search, so a context
+is never granted in the cycle of its release.
+
+A context is the table position (way *w*, set *s*). Its number is
+``ctx = {s[SET_BITS-1:1], w, s[0]}``, which puts the bank bits in the low bits
+of the search index. Successive contexts found by the search therefore fall in
+different banks, which spreads the inserts.
+
+Busy bits
+---------
+
+The busy bit of a context is set at grant and cleared at release, as the
+scoreboard bit of a register is in "Performance improvement techniques for the
+M88000 RISC architecture" (section "Scoreboarding"). Release happens when the
+last byte of the request, or its error completion, has left the host port. For
+an ordered request this is the cycle its queue entry pops. A context is reused
+only after its busy bit has cleared, so its table entry is never overwritten
+while a completion may still need it.
+
+
+Tags and hash
+=============
+
+Each function has a 4-bit generation *g*, advanced at every grant on that
+function. The tag of context (*w*, *s*) granted on function *f* is
+
+``tag = {g, w, s XOR M(f, g)}``
+
+with *g* in bits 13 to 10, *w* in bit ``SET_BITS`` and the mixed set in the
+bits below. At 512 contexts bit 9 is 0. The mixing function takes
+``m = {f, g}`` (7 bits) and forms the 9-bit value
+``{m, m[6:5]} XOR {m[1:0], m}``, of which the low ``SET_BITS`` bits are used.
+
+A completion's set is recovered as ``s = tag[SET_BITS-1:0] XOR M(f, tag[13:10])``
+and its way is ``tag[SET_BITS]``. The stored key is ``{f, g, w}`` (8 bits).
+Because the tag and function give back the context's (way, set), two live
+contexts of one function never carry the same tag. At 512 contexts a completion whose tag has
+bit 9 set does not match.
+
+The generation wraps after 16 grants on one function, so a context can be
+granted again with the same tag that it carried before. The table entry is
+rewritten at each grant, and the registered entry is invalidated at each final
+completion, so the old request's state is never used for the new one.
+
+
+Context table
+=============
+
+.. list-table:: Context table entry (``ctx_entry_t``)
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Contents
+   * - 7:0
+     - key
+     - ``{f, g, w}`` of the granted tag
+   * - 23:8
+     - requester
+     - original requester ID
+   * - 37:24
+     - tag
+     - original tag
+   * - 50:38
+     - byte_count
+     - request bytes, 1 to 4096
+   * - 58:51
+     - addr
+     - request address bits 7 to 0
+   * - 61:59
+     - domain
+     - domain of the request
+   * - 62
+     - ordered
+     - ordering enabled at grant
+   * - 63
+     - spare
+     - written 0
+
+At 1024 contexts the bank is ``{w, s[0]}`` and the bank address is
+``s[8:1]``, so way 0 lies in banks 0 and 1 and way 1 in banks 2 and 3. At 512
+contexts the bank is *w* and the address is ``s[7:0]``. The tag names the way,
+so a lookup reads exactly one bank.
+
+An insert waits in a two-entry insert buffer until its bank has no lookup in a
+cycle, and is then written. Lookups compare the buffer as well as the bank, and
+are never stalled by inserts. A request leaves for the fabric only after its
+insert is in the buffer, so no completion can find its entry missing.
+
+A lookup hits when all of the following hold:
+
+* Bits 15 to 3 of the completion's requester ID equal the bridge's
+  ``{bus, device}``.
+* The context at (way, set) is live, which means that its busy bit is set and
+  its final or error completion has not yet been accepted.
+* The stored key equals ``{f, tag[13:10], w}`` of the completion.
+
+Every other completion misses. During a hold-off no context is live, so every
+completion misses. The live condition is held in a flip-flop per
+context, set at grant and cleared when the final or error completion is
+accepted in C3. A duplicate of a final completion therefore misses and never
+releases a context or decrements a count a second time.
+
+A completion whose key equals that of the previous header reuses the
+registered entry and does not read the bank. The registered entry is
+invalidated when its context's final or error completion passes C3, and at
+reset, so the next completion with that key reads the bank or the insert
+buffer again.
+
+
+Request pipeline
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 75
+
+   * - Stage
+     - Cycle
+     - Work
+   * - R0
+     - T
+     - request accepted into its domain's holding register or the spare
+   * - R1
+     - T+1
+     - round-robin pick, eligibility, count update, context and tag
+   * - R2
+     - T+2
+     - insert into the insert buffer, header rewrite, grant to slot control
+       and ordering queue
+   * - R3
+     - T+3
+     - request valid on the fabric port
+
+The cycles are the earliest for a request that is its domain's head and
+eligible in T+1. Requests leave the fabric port in grant order. The request
+latency is not a checked figure.
+
+The rewrite replaces the requester ID with
+``{bus[7:0], device[4:0], func_map[domain]}`` and the tag with the extended
+tag. Every other header bit passes unchanged.
+
+
+Completion pipeline
+===================
+
+A header accepted in cycle T (``fab_cpl_valid``, ``fab_cpl_ready`` and
+``fab_cpl_sop`` high) is valid on the host port in cycle T+8 when no reorder,
+merge or bank conflict intervenes, which is the bypass case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 75
+
+   * - Stage
+     - Cycle
+     - Work
+   * - C0
+     - T
+     - port register loaded with the header and first beat
+   * - C1
+     - T+1
+     - function and tag fields, hash, bank select, bank address
+   * - C2
+     - T+2
+     - bank read, insert buffer compare, key compare
+   * - C3
+     - T+3
+     - header rewrite, offset and start address, final completion test
+   * - C4
+     - T+4
+     - realignment, slot write or bypass
+   * - C5
+     - T+5
+     - chunk completion, order check
+   * - C6
+     - T+6
+     - output select, slot read
+   * - C7
+     - T+7
+     - host port register loaded, header valid on the port in T+8
+
+A completion is final when its status is an error or when its byte count
+remaining equals its own byte count (length times 4). Its offset in the request
+is ``request bytes - byte count remaining``, and its start address is the
+stored address plus that offset.
+
+The pipeline moves one 64-byte beat per cycle. ``fab_cpl_ready`` is a register
+that throttles the input early enough that no stage ever stalls in mid
+pipeline. It falls when the host port backs up or when a piece must be held
+(see "Merging"). With ``host_cpl_ready`` high and unordered traffic that finds
+slots, it stays high.
+
+
+Merging
+=======
+
+Merging re-forms completions into 256-byte aligned chunks of the original
+request. A fabric completion is cut at each 256-byte address boundary into
+pieces, one per chunk that it touches. A piece fills its chunk when it covers
+the whole of the chunk clipped to the request.
+
+A piece bypasses the slots only when
+
+* it fills its chunk by itself or ends the request,
+* no slot of its context is open,
+* no earlier chunk of its context is still waiting to leave, and
+* for an ordered request, the request is at the head of its queue.
+
+Otherwise the piece is written to a slot. An unordered context uses a slot that
+it already has open for that chunk, or opens a new one. An ordered request
+takes a slot from its reservation, and the slot records its context and chunk
+number, so that the head request's chunks are found by them. A slot leaves as
+one completion when its bytes reach the chunk end or the request end.
+Completions of one request arrive in address order, so at most one chunk of an
+unordered context is open at a time.
+
+When an unordered piece needs a slot and none can be opened (no free slot, or
+``slot_hold`` is high), the piece leaves unmerged as its own completion, unless
+an earlier chunk of its context is still waiting to leave. In that case it is
+held in the pipeline until that chunk has left or a slot can be opened. The
+waiting chunk depends only on the host port, so the hold cannot deadlock, and
+the host never receives a later piece of a request ahead of an earlier one.
+
+Because every ordered chunk has a reserved slot, each chunk of an ordered
+request leaves as exactly one completion. The same holds for an unordered
+request whenever a slot could be opened when one was needed.
+
+Slot *n* occupies rows ``4n`` to ``4n + 3`` of the slot memory, and row
+``4n + addr[7:6]`` holds the 64 bytes at that chunk offset. Each of the eight
+slot macros holds one 64-bit slice of every row. The bit write mask of the
+register file applies the byte enables, which merges pieces in place. A slot is
+freed when its last row has been read and can be written again in the next
+cycle, because a read of a row written in the same cycle returns the old data.
+
+
+Ordering
+========
+
+For a domain whose ``ORDER_EN`` bit is set, each grant pushes
+``{context, chunks}`` into that domain's queue of 32 entries. Only the head
+request's chunks are released, in address order, and a head completion bypasses
+only under the rule in "Merging". The entry pops when the head's last chunk, or
+its error completion, leaves the host port, and the context is released in the
+same cycle. Completions of other domains and of unordered requests are not
+held up by a waiting head.
+
+The ordering mode of a request is taken from ``ORDER_EN`` when the request is
+accepted at the translation unit port, and is stored in its table entry. Queue room is exported as two flags per domain, at least one free entry
+and at least two free entries, so that the allocator can account for its own
+push that is still in flight.
+
+
+Error and unexpected completions
+================================
+
+A completion with status other than 0 ends its request. Chunks of the request
+that are complete leave first in the usual way. Any bytes still held in an open
+slot then leave as one successful completion, followed by the error completion
+itself, which carries no data. The open slot is freed and the slots still
+reserved for the request are returned. For an ordered request all of this
+happens in its turn at the head of the queue, and the entry is then popped.
+Any data that the fabric sends with an error status is dropped.
+
+The error completion's byte count is copied from the fabric completion, and its
+lower address is derived from it like any other completion's. The fabric port
+gives an error completion the byte count of the request's bytes not yet
+returned, so this is the position of the error in the request.
+
+The completion timeout is the fabric port's job. For a lost request it returns
+an error completion, which ends the request like any final completion, and no
+completion for that request follows it.
+
+A completion that misses is consumed whole and counted once. The count goes to
+``HOLDOFF_DROPPED`` while the hold-off is active and to ``UNEXPECTED``
+otherwise. ``ERROR_CPL`` counts error completions that hit. The counters are
+32 bits wide and wrap.
+
+
+Ring node and configuration transfer
+====================================
+
+The ring node sits on ``clk_ring``. Every flit passes the node with exactly one
+cycle of delay. A read or write whose address lies in the node's window
+(``addr[15:14] == ring_node_id``) is answered in place, and the flit leaves as a
+response carrying the register value after any write. The register map and the
+flit format are given in "Cormorant-TRM interface".
+
+Configuration crosses to the core by a four-phase request and acknowledge
+handshake that repeats without end. The ring node loads a holding register with
+the whole configuration and raises the request once its synchronized
+acknowledge is low. The core captures the holding register when its
+synchronized request is high and raises the acknowledge. The ring node then
+drops the request, and the core drops the acknowledge. The holding register has
+no reset, so a ring reset never changes data that the core may be capturing.
+Status (the three counters, the hold-off flag and ``cfg_valid``) crosses from
+the core to the ring node by the same handshake. All synchronizers are
+``trm_sync``, two stages.
+
+After its reset, each receiving side captures a transfer only once it has seen
+the request low. A request that is already high when the reset ends is
+acknowledged without a capture, because it may have been loaded before writes
+made during the reset, or at power-up be a random state. ``cfg_valid`` rises
+with the first capture after a core reset, so every register written before the
+core reset ended is in effect from then on. After a core reset the core also
+keeps its status request low for 31 core cycles before it loads the status
+holding register again, because the ring node can still see the request of the
+aborted transfer and capture it.
+
+One transfer takes two passes through each side's synchronizer and capture
+register, at most three edges each, which is 6 ring cycles and 6 core cycles,
+about 70 ns in either rate mode. A ring write waits at most one transfer for
+the next load and is captured in the core about 35 ns after it. A status value
+is likewise at most one transfer old when the ring node captures it. Both delays
+are therefore about 11 ring cycles at most, and the testbench allows 20 ring
+cycles (200 ns).
+
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 12 18 28
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Wrapper
+   * - Context table
+     - ``fakeram_256x64``
+     - 4 (2 at 512)
+     - 16.72 x 42.0
+     - ``trm_ctx_sram``
+   * - Coalescing slots
+     - ``fakeregfile_128x64``
+     - 8
+     - 8.36 x 33.6
+     - ``trm_slot_sram``
+   * - Ordering queues
+     - ``fakeregfile_128x64``
+     - 2
+     - 8.36 x 33.6
+     - ``trm_slot_sram``
+
+The context banks read synchronously, with data in the cycle after the
+address, and a write replaces the word. The register files have a per-bit write
+mask and a synchronous read, and a read of the row written in the same cycle
+returns the old data. The ordering queue word of domain *d*, index *i*, is at
+``32d + i``, so domains 0 to 3 lie in the first macro and 4 to 7 in the
+second.
+
+Both macros come with a typical Liberty view only (clock to output 218 ps,
+setup and hold 50 ps). They carry a 10% derate, and every figure that rests on
+them is an estimate. The shipped register file model has the wrong ports and the
+shipped RAM model ORs its writes, so both are replaced by the project's own
+simulation models.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 15 45
+
+   * - Clock
+     - Source
+     - Period
+     - Used in
+   * - ``clk_a``
+     - core PLL
+     - 1.0 ns
+     - core, fast mode
+   * - ``clk_b``
+     - PHY-side PLL, asynchronous to ``clk_a``
+     - 1.6 ns
+     - core, reduced mode
+   * - ``clk_ring``
+     - ring, asynchronous to both
+     - 10 ns
+     - ring node, every mode
+   * - ``clk_scan``
+     - test pin
+     - 10 ns
+     - core, shift mode
+
+The core clock passes two glitch-free muxes built from library cells. The rate
+mux passes ``clk_a`` when ``rate_sel`` is 0 and ``clk_b`` when it is 1. The test
+mux passes the rate mux output when ``scan_mode`` is 0 and ``clk_scan`` when it
+is 1. One clock tree below the test mux carries both functional sources. The
+muxes and the tree use SLVT cells, and the mux flip-flops are kept out of the
+scan chains.
+
+Mux structure
+-------------
+
+Each input of a mux has three ``DFFASRHQNx1`` flip-flops. The first two,
+clocked on the rising edge of that input, synchronize the select term. The
+third is the enable, clocked on the falling edge through a clock inverter. The select term of input 0 is
+``!select & !enable1`` and that of input 1 is ``select & !enable0``, so an input
+is enabled only after the other input's enable has been seen low through the
+synchronizer. The output is ``(clk0 & enable0) | (clk1 & enable1)``, one
+``AO22`` cell.
+
+An enable changes only at a falling edge of its own input, while that input is
+low, so the AND term never produces a partial pulse. The old input is switched
+off at a falling edge, after its last high phase has passed whole, and the new
+input is switched on while it is low, so its first high phase is whole too. With
+inputs of 50% duty cycle the narrowest output pulse is therefore half the faster
+input period, 500 ps. A switch takes at most three periods of the old input
+and then three of the new, 7.8 ns between ``clk_a`` and ``clk_b``.
+
+Mux reset
+---------
+
+The ``core_rst_n`` pin itself, not the synchronized reset, resets all six
+flip-flops of each mux asynchronously to the state that the static select
+chooses. The selected side is set and the other side is cleared, through the
+set and reset pins steered by the select. In steady state this is the state that the mux already holds, so a
+reset cuts no pulse and needs no clock that the board may not run. A board
+without ``clk_a`` in reduced mode leaves reset on ``clk_b``. The core reset
+synchronizer runs on the mux output, so every ready output stays low until the
+selected enable is set and the synchronizer has released.
+
+The forced state is only safe while the select is stable. The select must not
+change while ``core_rst_n`` is low, and ``core_rst_n`` must not be asserted
+from a change of ``rate_sel`` until the wait of the switchover has passed,
+because a reset in that window can cut the old input's pulse.
+
+Rate switchover
+---------------
+
+The rate is strapped at boot and may change at runtime with traffic paused.
+The core logic keeps its state while its clock is stopped, so completions that
+are outstanding across a switchover return intact.
+
+1. Stop the traffic at all four core interfaces. The translation unit holds
+   ``xlat_req_valid`` low, the fabric holds ``fab_cpl_valid`` and
+   ``fab_req_ready`` low, and host transmit holds ``host_cpl_ready`` low.
+   Requests and completions may stay outstanding.
+2. Move the interface partners to the new clock and change ``rate_sel``. Both
+   ``clk_a`` and ``clk_b`` must be running.
+3. Wait 16 ns (10 ``clk_b`` cycles, twice the longest switch), with
+   ``core_rst_n`` high and ``rate_sel`` steady.
+4. Resume traffic on the new clock.
+
+The ring node and its port are not affected. The hold-off counts core cycles,
+so its length in time follows the selected clock.
+
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Reset
+     - Domain
+     - Kind
+   * - ``core_rst_n``
+     - core, clock muxes
+     - asynchronous assertion, release synchronized to the core clock by
+       ``trm_reset_sync``, then used synchronously by core flip-flops
+   * - ``ring_rst_n``
+     - ring node
+     - the same on ``clk_ring``
+
+Scan flip-flops in ASAP7 have no asynchronous reset, so every flip-flop outside
+the reset synchronizers and the clock muxes has a synchronous reset or none.
+Every ready and valid output is its registered value ANDed with the
+synchronizer output, so it is low from the moment a reset asserts, and no port
+accepts a transfer while the logic behind it is in reset. Ring flits that
+arrive during a ring reset are dropped. Memory contents are not cleared,
+because every valid bit that refers to them is a flip-flop.
+
+Core reset alone
+----------------
+
+A core reset clears the holding registers, the grant state, busy and live bits,
+counts, generations, the insert buffer, the search, slots, reservations,
+queues, every pipeline, the counters and the shadow configuration
+(``cfg_valid`` falls). Requests accepted before the reset and not yet completed
+are lost. The ring node keeps its registers.
+
+Completions for requests sent before the reset may still return, and a new
+context could carry one of their tags. After a core reset no request is
+therefore granted until ``HOLDOFF`` x 1024 core cycles after ``cfg_valid`` has
+risen. The hold-off counts units of 1024 cycles and ends when the count reaches
+the ``HOLDOFF`` value in use, which is compared in every cycle. A write during a
+hold-off therefore changes its length, and a value at or below the units
+already counted ends it. A hold-off that has ended does not start again before
+the next core reset. From the reset until the hold-off ends every completion
+misses, because no context is live, and is counted in ``HOLDOFF_DROPPED``. The default of 50,000 gives 51.2 ms in fast mode, which
+covers a completion timeout of 50 ms. The largest value, 65,535, gives 67.1 ms
+in fast mode.
+
+Ring reset alone
+----------------
+
+A ring reset returns the ring registers to their defaults and clears the ring
+node's copy of the status. The core keeps running on its shadow configuration
+until the next transfer lands, within 20 ring cycles of the release, and then
+runs on the defaults. ``cfg_valid`` stays high and no hold-off starts.
+
+The default ``BRIDGE`` value is 0. Completions of requests sent under another
+bus and device number then miss, and their contexts stay busy until a core
+reset. A ring reset alone is therefore only harmless with no requests
+outstanding or with ``BRIDGE`` at 0, and otherwise must be followed by a core
+reset.
+
+Both together
+-------------
+
+Each side does as it does alone. The core does not grant until the ring has
+left reset and a transfer has been captured, and the hold-off then runs in
+full.
+
+Minimum lengths
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Reset
+     - ``clk_a``
+     - ``clk_b``
+     - ``clk_scan``
+     - ``clk_ring``
+   * - ``core_rst_n``
+     - 4 cycles (4 ns)
+     - 4 cycles (6.4 ns)
+     - 4 cycles (40 ns)
+     - not cleared
+   * - ``ring_rst_n``
+     - not cleared
+     - not cleared
+     - not cleared
+     - 4 cycles (40 ns)
+
+The core reset counts cycles of the core clock selected at the time. The clocks
+must run during a reset. Release may be asynchronous, and the two resets may be
+released in either order.
+
+Every synchronously reset flip-flop clears at the first clock edge after
+assertion, and the reset synchronizer holds the reset for two more edges after
+release. Four cycles leave room for a pulse that starts between edges and for
+the minimum pulse width of the asynchronous mux flip-flops. The synchronizers
+of the two transfers have no reset, and the side that is not in reset keeps
+running, so the lengths must also cover the transfers.
+
+* A receiving side leaving reset with a stale synchronized request cannot
+  capture old data, because it captures only after seeing the request low.
+* A core reset aborts a status transfer. The ring node can still capture the
+  status holding register up to three ring edges (30 ns) after the request
+  fell, and the core sees the resulting acknowledge three core edges later. The
+  core reloads that register only after the reset, the two release edges and
+  the 31-cycle wait, at least 37 core cycles after the fall, which is 37 ns in
+  fast mode against 33 ns.
+* A ring reset aborts a configuration transfer. The core can still capture the
+  configuration holding register up to three core edges after the request fell
+  (4.8 ns in reduced mode, 30 ns in shift mode). The ring node reloads it only
+  after the reset and the two release edges, at least 60 ns after the fall.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 24 18
+
+   * - Mode
+     - Case analysis
+     - Left free
+     - Clocks defined
+   * - ``fast``
+     - ``rate_sel`` = 0, ``scan_mode`` = 0, ``scan_en`` = 0
+     -
+     - all four
+   * - ``reduced``
+     - ``rate_sel`` = 1, ``scan_mode`` = 0, ``scan_en`` = 0
+     -
+     - all four
+   * - ``shift``
+     - ``rate_sel`` = 0, ``scan_mode`` = 1
+     - ``scan_en``, timed at 50% of ``clk_scan``
+     - all four
+
+Every mode defines the four port clocks, because the mux flip-flops stay
+clocked by their own inputs, and defines no generated clock. Case analysis on
+the mux enable outputs selects the source that reaches the tree. Crossings
+between ``clk_ring`` and the core, and any mux-internal crossing left live, take
+``set_max_delay -ignore_clock_latency`` of 1.0 ns with ``set_false_path -hold``.
+
+In shift mode chains 0 to 15 hold the core flip-flops and shift on
+``clk_scan``. Chain 16 holds the ring node's flip-flops and shifts on
+``clk_ring``, and no chain mixes clocks. ``scan_en`` is therefore timed at 50%
+of ``clk_ring`` as well. The clock gates pass the clock while ``scan_en`` is
+high.
+
+
+Floorplan
+=========
+
+Coordinates are in um from the southwest corner of the bounding box
+(176 x 176). The notch is the square above and right of (97, 97), where the
+translation unit sits. The die is drawn as an L polygon if every step and check
+accepts it. Otherwise the die is the box, and the notch gets no rows, a hard
+placement blockage, routing obstructions on every layer and an L-shaped LEF
+abstract.
+
+Regions follow the data flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region
+     - Contents
+   * - West arm, north of y = 97
+     - context table as one row of two facing pairs along the north edge,
+       request path beside the notch's west edge, lookup stages
+   * - Band below the context row
+     - the allocator's per-context state (busy and live bits, search)
+   * - Southwest quadrant
+     - completion input pipeline along the west edge, then the coalescing
+       block, 25 um from the west edge and 15 um from the south edge
+   * - South arm, east of x = 97
+     - ordering pair, release logic, host port sequencer, ring node at the
+       east edge
+
+The 512-bit completion path enters on the west edge, runs along the outer
+edges through the coalescing block and leaves on the south edge. It does not
+pass the inside corner. Congestion at the corner is read at global placement
+and global route, before any detailed route.
+
+Macros
+------
+
+Every macro has its signal pins on its west edge in M4, so each stands as R0
+(pins west) or MY (pins east) and is never rotated. A facing pair is an MY
+macro, an 8 um pin channel and an R0 macro, with the pins of both facing the
+channel and the logic that uses them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Group
+     - Arrangement
+     - Footprint
+   * - Context banks
+     - one row of two facing pairs
+     - about 91 x 42 um
+   * - Slot macros
+     - 2 x 2 block of facing pairs
+     - about 60 x 77 um, at x 25 to 85, y 15 to 92
+   * - Ordering queues
+     - one facing pair
+     - about 25 x 34 um
+
+Pins
+----
+
+Pins follow the data flow in bit order, on M4 along the west and east edges and
+on M5 along the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Edge
+     - Pins
+   * - West, north to south
+     - completion header and control, fabric request pins, completion data
+       beside the coalescing block
+   * - South
+     - host data in slice order under the slot macro pairs that hold each
+       64-bit slice, host header and control, core clocks, resets and
+       ``rate_sel`` at the clock corridor
+   * - Notch edges (west and south)
+     - translation unit requests
+   * - South arm, east edge
+     - ring ports, ``ring_node_id``, ``clk_ring``, ``ring_rst_n``
+   * - North
+     - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+
+Clock corridor
+--------------
+
+A corridor about 12 um wide and free of macros runs north from the core clock
+pins on the south edge, just east of the coalescing block (x 85 to 97), to the
+tree's first branch point near the centroid of the sinks. The two muxes sit at
+its south end. ``clk_a`` and ``clk_b`` enter side by side so that their paths to
+the rate mux match, and the trunk does not detour around the coalescing block.
+
+Power grid
+----------
+
+M1 and M2 carry the rails along the rows. M5 and M6 carry straps over the whole
+core (0.12 um and 0.288 um wide at a 5.4 um pitch), and M5 straps meet the
+macros' M4 supply pins in a macro grid. M8 and M9 carry the top straps, with
+the block's supply pins on M9. Signals use M1 to M7 only.
+
+
+Budgets
+=======
+
+Stage budget
+------------
+
+The budget is taken at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip
+variation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item (ps)
+     - Fast
+     - Reduced
+   * - Period
+     - 1000
+     - 1600
+   * - Setup uncertainty, 3% of the period
+     - 30
+     - 48
+   * - Clock variation, 5% on about 250 ps of unshared tree, both edges
+     - 25
+     - 25
+   * - ``SDFHx1`` (RVT) clock to output
+     - 110
+     - 110
+   * - ``SDFHx1`` setup
+     - 36
+     - 36
+   * - Left for logic and wire
+     - 799
+     - 1381
+   * - The same after the 5% late derate
+     - 761
+     - 1315
+
+About 750 ps of logic and wire therefore fits a fast-mode stage. A macro output
+starts 240 ps after the clock (218 ps plus 10%), and a macro input needs 55 ps
+of setup and carries hold buffers. Three paths set the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Path
+     - Arrival (ps)
+     - Plan
+   * - Bank read and key compare (C2)
+     - about 800
+     - RVT, compare of 8 bits
+   * - Grant loop (R1)
+     - about 935 in RVT
+     - LVT, because it cannot be split
+   * - Realigner (C4)
+     - about 810
+     - RVT
+
+Hold is checked with 8 ps of uncertainty at the slow and fast corners.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the registers. The outside
+share is a percentage of the period of the clock that times the port, with a
+minimum delay of 0, a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 18 36
+
+   * - Ports
+     - Outside
+     - Clock
+     - Inside, fast mode
+   * - ``fab_cpl_*``, ``fab_req_*`` (west)
+     - 50%
+     - core
+     - 434 ps to an input register, 360 ps after an output register
+   * - ``xlat_req_*`` (notch)
+     - 40%
+     - core
+     - 534 ps in, 460 ps out
+   * - ``host_cpl_*`` (south)
+     - 45%
+     - core
+     - 484 ps in, 410 ps out
+   * - ``ring_*`` (south arm, east)
+     - 40%
+     - ``clk_ring``
+     - about 5.5 ns
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - 50%
+     - shifting clock
+     - about 4.5 ns
+
+Port registers are placed at their pins. ``host_cpl_ready`` and
+``fab_req_ready`` also steer the hold of their port's output register, so their
+fanout must fit the inside budget.
+
+Clock tree
+----------
+
+The insertion delay target is 350 ps from the clock pin, and the skew target
+80 ps, in both functional modes. The plan is the SLVT muxes at about 65 ps, the
+trunk along the corridor at about 60 ps, and four buffer levels with the clock
+gate counted as one of them at about 210 ps, which is 335 ps. The tree below the
+test mux is common to both sources, so skew closes for both at once, and only
+the input paths to the rate mux differ. The macro clock pins hang on the
+register tree.
+
+Threshold voltage mix
+---------------------
+
+SLVT cells may make up at most 32% of the cells, about 16,000 at 50,000 cells.
+Cells are RVT first, LVT for the grant loop and other named paths, and SLVT for
+the clock network (about 700 cells) and timing repair.
+
+IR drop
+-------
+
+The limit is 3% per supply net, 21 mV at 0.70 V. The macros take 47 mW
+(4 x 3 mW and 10 x 3.5 mW) and the logic about 45 mW, which is 131 mA per net.
+The logic current density is about 3.4 uA/um2 over the standard cell area.
+The densest areas are the ordering pair (10 mA over about 850 um2,
+11.9 uA/um2) and the coalescing block (40 mA over 4,620 um2, 8.7 uA/um2).
+
+Resistances are estimated from the platform's RC table (M1 70 ohm/um, M2
+46 ohm/um and M5 19 ohm/um at minimum width, vias V5 12 ohm, V6 and V7
+8 ohm).
+
+* The M1 and M2 rails in parallel have 28 ohm/um and are fed every 5.4 um by an
+  M5 strap of their net. A rail serving 0.54 um of row drops
+  ``J * 0.54 * 5.4^2 / 8 * 28``, about 0.2 mV.
+* An M5 strap of 0.12 um has 3.9 ohm/um. Spread over their 5.4 um pitch, the
+  M5 straps act as a sheet of 21 ohm per square along their direction.
+  Current flows in M5 from the M8 straps to the cells, and with an M8 pitch
+  *P* the drop is ``J * 21 * P^2 / 8``. Giving this 9 mV limits *P* to 17 um over the ordering
+  pair, 20 um over the coalescing block and 32 um over logic, so the M8 pitch
+  is at most 16 um.
+* At that pitch each M5 to M8 crossing over the ordering pair carries about
+  1 mA. A single-cut stack of V5, V6 and V7 has 28 ohm, so at least six cuts at
+  each level keep the stack under 5 mV.
+* The remaining 7 mV is left for the M8 and M9 straps. The RC table has no
+  values for these layers, so this share is judged only by the sign-off IR run.
+
+The block is one flat level, so the whole 3% is measured from its M9 pins, and
+the chip's own drop to those pins comes on top.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Target
+   * - Cycle, fast and reduced
+     - 1.0 ns and 1.6 ns, setup met at SS, hold at SS and FF, in every mode
+   * - Clock insertion, both functional modes
+     - 350 ps from the clock pin
+   * - Core clock skew
+     - 80 ps
+   * - SLVT share
+     - at most 32% of cells
+   * - Static IR drop
+     - 3% per supply net
+   * - Starting utilization
+     - 53%
+   * - Completion latency, bypass case
+     - 8 cycles
+   * - Unordered completion rate
+     - one beat per cycle (``cpl_rate_pct`` at least 99)
+   * - Ordered throughput
+     - reported on its own, bounded by 8 KiB per round trip
+   * - Shortest mux output pulse
+     - 500 ps
+
+The measured values are in the README's results table.
+
+
+Integration contract
+====================
+
+The design relies on these points, which "Cormorant-TRM integration notes"
+states for the chip.
+
+* The translation unit offers only memory reads with every byte enable set, at
+  most 4 KB long, dword aligned and not crossing a 4 KB boundary, and only for
+  a domain whose ready bit is set.
+* The fabric port times out lost requests and returns an error completion for
+  each, with the byte count of the bytes not yet returned. No completion for
+  that request follows it. The timeout must not exceed 67.1 ms, the longest
+  hold-off in fast mode.
+* Every domain has its own ready, and a domain that cannot be granted holds only
+  itself.
+* ``HOLDOFF`` is programmed to cover the fabric port's completion timeout at the
+  ``clk_a`` period before the core reset is released for the first time.
+
+
+Verification
+============
+
+The protocol of allocation, completion, release, core reset and hold-off is
+checked in two Murphi models before the RTL of the allocator, table and
+ordering units. One models the messages (request, grant, completion, final
+completion, error completion, release, core reset and hold-off), and a message
+that a state does not expect is an error. The other models the allocator,
+search, table and release pipeline cycle by cycle at two domains, two sets of
+two ways and two slots, with only the stalls and bypasses stated here. Both
+check ownership, data, order and deadlock. ``make model`` runs them outside
+CI, and each counterexample becomes a testbench test.
+
+The self-checking testbench is written from this specification and
+"Cormorant-TRM interface". Its runs and the figures they print are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Content
+   * - ``test=traffic_fast``, ``test=traffic_reduced``
+     - mixed traffic on ``clk_a`` and on ``clk_b``
+   * - ``test=workload``
+     - sustained unordered 256-byte reads returned as 64-byte completions, with
+       ``host_cpl_ready`` high, printing ``FIGURE cpl_rate_pct`` (fabric beats
+       accepted per cycle over the window, in percent) and giving the activity
+       for power
+   * - ``test=ordered``
+     - ordering, and ordered throughput compared with the slot bound
+   * - ``test=latency``
+     - single uncontended completions, printing ``FIGURE cpl_latency_cycles``
+       (cycles from header acceptance to header valid on the host port)
+   * - ``test=backtoback``
+     - one domain granted on consecutive cycles, a nearly full table, a
+       generation wrap
+   * - ``test=merge``
+     - 64- and 128-byte splits, aligned and unaligned, ordered and unordered,
+       and slot exhaustion
+   * - ``test=errors``
+     - unexpected, duplicate and error completions, errors after partial data
+   * - ``test=limits``
+     - quotas, slot limits, clamps, slot starvation
+   * - ``test=resets``
+     - each reset alone and both together, in mid-traffic, at the minimum
+       length
+
+A separate script runs 100 rate switchovers at random phase, with resets at
+random phase in both rate modes, and writes the switchover record. It checks
+that no mux output pulse is shorter than 500 ps and that every outstanding
+completion returns intact.
