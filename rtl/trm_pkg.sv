@@ -10,6 +10,7 @@ package trm_pkg;
   localparam int DOMAINS = 8;
   localparam int FUNCTIONS = 8;
   localparam int SLOTS = 32;
+  localparam int SLOT_COUNT = 30;
   localparam int SLOT_BITS = 5;
   localparam int SLOT_ROWS = 4;
   localparam int QUEUE_DEPTH = 32;
@@ -101,10 +102,8 @@ package trm_pkg;
     cfg_t cfg;
     cfg.bus = '0;
     cfg.device = '0;
-    for (int d = 0; d < DOMAINS; d++) begin
-      cfg.func_map[d] = 3'(d);
-      cfg.quota[d] = QUOTA_DEFAULT;
-    end
+    cfg.func_map = {3'd7, 3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
+    cfg.quota = {DOMAINS{QUOTA_DEFAULT}};
     cfg.order_en = '0;
     cfg.order_slots = ORDER_SLOTS_DEFAULT;
     cfg.holdoff = HOLDOFF_DEFAULT;

@@ -1,0 +1,29 @@
+module fakeregfile_128x64 (
+  input  logic rclk,
+  input  logic wclk,
+  input  logic ren_in,
+  input  logic wen_in,
+  input  logic [6:0] raddr_in,
+  input  logic [6:0] waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] mem [0:127];
+
+  // write port, mask bit set means write
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+    end
+  end
+
+  // read port, old data on a collision
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+endmodule
