@@ -67,7 +67,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=traffic_fast",
+      "+test=traffic_reduced",
+      "+test=workload",
+      "+test=ordered",
+      "+test=latency",
+      "+test=backtoback",
+      "+test=merge",
+      "+test=errors",
+      "+test=limits",
+      "+test=resets"
     ]
   },
   "spec": "doc/specification.rst",
@@ -80,7 +89,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/fast.sdc"
+      "constraints/cormorant_trm.sdc"
     ]
   },
   "goal": {

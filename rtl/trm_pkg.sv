@@ -1,7 +1,7 @@
 package trm_pkg;
 
   // sizing
-  localparam int CONTEXTS = 1024;
+  localparam int CONTEXTS = 512;
   localparam int SETS = CONTEXTS / 2;
   localparam int SET_BITS = $clog2(SETS);
   localparam int CTX_BITS = $clog2(CONTEXTS);

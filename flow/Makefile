@@ -1,0 +1,46 @@
+# run from the project root: make -f flow/Makefile place
+DESIGN = cormorant_trm
+BUILD = build/$(DESIGN)
+FLOW_CPUS ?= 7-14
+FLOW_THREADS ?= 8
+
+# the platform's config.mk overwrites DONT_USE_CELLS, so it goes on the command line
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(BUILD) \
+  RESULTS_DIR=$(BUILD) \
+  LOG_DIR=$(BUILD)/logs \
+  REPORTS_DIR=$(BUILD)/reports \
+  OBJECTS_DIR=$(BUILD)/objects \
+  NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: synth floorplan place report-place check-floorplan clean-synth clean-floorplan clean-place
+
+synth:
+	$(ORFS) $(BUILD)/1_synth.odb
+
+floorplan:
+	$(ORFS) $(BUILD)/2_floorplan.odb
+
+# global placement (3_3_place_gp.odb), then repair and legalization (3_place.odb)
+place:
+	$(ORFS) $(BUILD)/3_place.odb
+
+report-place: place
+	$(ORFS) run RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=3_report
+
+check-floorplan: place
+	FLOORPLAN_ODB=$(BUILD)/2_floorplan.odb PLACED_ODB=$(BUILD)/3_place.odb NOSCAN_FILE=$(BUILD)/1_2_yosys.noscan \
+	  scripts/check_floorplan
+
+clean-synth: clean-floorplan
+	$(ORFS) clean_synth
+
+clean-floorplan: clean-place
+	$(ORFS) clean_floorplan
+
+clean-place:
+	$(ORFS) clean_place

@@ -1,0 +1,67 @@
+export DESIGN_NAME = cormorant_trm
+export DESIGN_NICKNAME = cormorant_trm
+export PLATFORM = asap7
+
+export FLOW_DIR = flow
+
+# setup
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                    $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+export SDC_FILE = constraints/cormorant_trm.sdc
+export SDC_MODE = flow
+
+# synthesis
+export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export DFF_LIB_FILE = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+export ABC_DONT_USE = *_ASAP7_75t_SL
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_FLOPS = 8
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export START_UTILIZATION = 53
+export NOTCH_FRACTION = 0.45
+export OUTLINE_MARGIN = 1.08
+export SCAN_FLOP_CELL = SDFHx1_ASAP7_75t_R
+
+# macros, taps and power grid
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# hook scripts are prerequisites of the stage that sources them
+ifneq ($(RESULTS_DIR),)
+$(RESULTS_DIR)/1_2_yosys.v: $(FLOW_DIR)/synth.tcl
+$(RESULTS_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/floorplan.tcl \
+  $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/layout.tcl
+$(RESULTS_DIR)/2_2_floorplan_macro.odb: $(FLOW_DIR)/layout.tcl
+$(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/layout.tcl
+endif

@@ -1,0 +1,8 @@
+# taps every 25 um keep each cell within the kit's 30 um of one; endcaps close the rows cut at
+# the notch and around macros
+tapcell \
+  -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y)
