@@ -344,7 +344,8 @@ While a reset is asserted, the ports behind it take no transfer.
 ``ring_out_valid`` is low from the moment ``ring_rst_n`` falls. After
 ``core_rst_n`` rises, ``fab_cpl_ready`` rises within four core cycles, and
 ``xlat_req_ready`` rises when the configuration has been loaded (``STATUS``
-bit 0). A transfer is taken in the first cycle in which the ready is high. Ring flits sampled at
+bit 0), which takes at most 250 core cycles from the release of
+``core_rst_n`` while ``clk_ring`` runs at 100 MHz. A transfer is taken in the first cycle in which the ready is high. Ring flits sampled at
 the first three ``clk_ring`` edges after ``ring_rst_n`` rises may be dropped,
 and every flit from the fourth edge on is handled.
 
@@ -440,7 +441,7 @@ OHC-C word.
      - passed
    * - 102:96
      - lower address
-     - not used, the block derives it
+     - bits 5:0 place the data lanes; must agree with the byte count
    * - all others
      -
      - passed
@@ -479,7 +480,7 @@ a successful fabric completion reaches the host exactly once.
 
 * Each chunk of an ordered request reaches the host as exactly one completion.
 * Each chunk of an unordered request reaches the host as exactly one completion
-  when a slot could be opened each time one was needed. When the 32 slots are
+  when a slot could be opened each time one was needed. When the 30 slots are
   in use, or an ordered request is waiting for slots, a chunk can arrive as
   several completions, each of one or more consecutive pieces.
 * A fabric completion longer than a chunk is split at the 256-byte boundaries.
@@ -560,7 +561,10 @@ A completion misses when any of the following holds:
 * its function and tag name no outstanding request,
 * the final or error completion of that request has already been taken,
 * it arrives between a core reset and the end of the hold-off,
-* at 512 contexts, bit 9 of its tag is set.
+* at 512 contexts, bit 9 of its tag is set,
+* its lower address differs from bits 6:0 of the address of its first byte,
+  found from the request's address and the byte count remaining (a fabric
+  that keeps the PCI Express rule for the lower address never sends one).
 
 A completion that misses is taken whole and nothing of it reaches the host. It is
 counted once, in ``HOLDOFF_DROPPED`` while the hold-off is active and in

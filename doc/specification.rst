@@ -1249,3 +1249,397 @@ A separate script runs 100 rate switchovers at random phase, with resets at
 random phase in both rate modes, and writes the switchover record. It checks
 that no mux output pulse is shorter than 500 ps and that every outstanding
 completion returns intact.
+
+
+Protocol models
+===============
+
+The tag, context and completion protocol is checked by two Murphi models,
+``model/trm_messages.m`` and ``model/trm_pipeline.m``, before the RTL of the
+allocator, context table and ordering units is written. ``make model`` builds
+each with Rumur (``--threads 4``), compiles the verifier with ``cc -O2 -mcx16``
+and runs it. The target fails when a property fails or when a model runs past
+five minutes. It is not part of CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - State
+     - States explored
+     - Rules fired
+     - Run time
+   * - ``trm_messages``
+     - 2 domains, 2 contexts (one set, two ways), 2 generations, 3 slots
+     - 213 bits
+     - 3,242,936
+     - 18,773,706
+     - 35 s
+   * - ``trm_pipeline``
+     - 2 domains, 4 contexts (two sets, two ways), 2 generations, 2 slots
+     - 350 bits
+     - 5,404,770
+     - 25,952,885
+     - 116 s
+
+Run times are for four threads on the development machine (AMD EPYC), from
+``make model``, which takes 2 min 35 s in all. Both models pass with the rules of this specification,
+including the four corrections listed under Findings.
+
+Messages model
+--------------
+
+The messages model treats each message as one atomic step: a request offered
+by the translation unit, a grant, a completion from the fabric, a host
+completion, a release, a core reset and the end of the hold-off. The fabric
+splits every request at any piece boundary, can end it with an error
+completion at any point, and can send one copy of a final completion until its
+context is granted again. After a core reset it returns the completions of the
+requests sent before the reset until the hold-off ends. Each handler switches
+on the state of the context, the request or the slot that it touches, and a
+message that the state does not expect is an error.
+
+A piece is one 64-byte row and a chunk is two pieces, so that merging, split
+chunks and two-chunk requests occur at the smallest size. Requests are one
+piece at the end of a chunk, one whole chunk, or one and a half chunks. Domain
+0 is ordered. Domain 1 is ordered in one start state and unordered in the
+other. Both domains map to one function, so their tags collide. The quota is
+2, the order queue holds 2 entries, the pool has 3 slots and the ordered slot
+limit is 3. A grant may take any free context, which covers every order of the
+search.
+
+Pipeline model
+--------------
+
+The pipeline model takes one rule per clock edge. In each cycle the
+translation unit may offer a request, the fabric may offer one completion, and
+every register of the request and completion pipelines moves. It holds the
+holding registers, the grant loop with its round-robin pointer, the
+outstanding counts, the two-stage free-context search with the offer, the
+generation count, the context table, the two-entry insert buffer, the
+registered entry, the lookup stages C1 to C3 with the forced miss of the final
+completion, slot reservation with P, slot_hold, placement, the order queue,
+the output sequencer and the release. It has only the stalls and bypasses
+that this specification states.
+
+Contexts are (way, set) pairs numbered 2 x way + set. As at 512 contexts, the
+way selects the bank, so the two sets of a way share a bank and inserts meet
+lookups. The search has two groups of two contexts. Each completion carries
+one piece. Ordered requests are one piece at a chunk end, so they either
+bypass or take their reserved slot. Unordered requests are one whole chunk in
+two pieces, so they open slots, merge, or go out unmerged. The ordered domain
+has a quota of 2 and two holding entries, the unordered domain a quota of 1
+and one holding entry.
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Check (both models unless noted)
+   * - Ownership
+     - A grant finds its context free, and the search never puts a busy
+       context or one context twice on offer (pipeline). A lookup hit belongs
+       to the live request of the context that its tag names and uses that
+       request's own table word. A completion of a live request never misses.
+       A release finds its context ended and its outstanding count above zero.
+       Outstanding counts equal the busy contexts of each domain.
+   * - Data
+     - Every piece reaches the host once. A request is released only after its
+       last byte, or its error completion, has left the host port. No piece
+       follows an error completion. The slot pool is never overbooked.
+   * - Order
+     - The pieces of a request leave in address order, an error completion
+       after every earlier byte. An ordered domain completes its requests in
+       grant order, and an ordered release is at its queue head.
+   * - Deadlock
+     - Every busy context waits only for the fabric, for its own completion in
+       flight, or for a ready item at the host port (behind its queue head).
+       An idle core can grant every held request. A held ordered request that
+       the slot conditions refuse is overtaken by at most one slot allocation
+       for another request. Rumur's own deadlock check is on.
+
+The deadlock check is an invariant rather than a Rumur ``liveness`` property.
+A core reset reaches an idle state from anywhere, so a liveness property held
+even with a hung ordered domain, and it doubled the run time of the messages
+model.
+
+Decisions made for the models
+-----------------------------
+
+Each rule below was open and is fixed here. The models check these rules.
+
+- A registered entry holds the word of the last lookup that hit. A lookup that
+  missed is not reused.
+- slot_hold is raised when a held ordered request fails either slot condition
+  (free slots or the ordered slot limit). With several such requests it passes
+  round robin among their domains, so each is overtaken at most once. It is
+  also raised when the refusal is due only to P, the reservation of the
+  previous cycle, and then blocks new unordered slots for a cycle or two.
+- The release items of a context are queued in address order. A piece that
+  finds no free slot goes out unmerged behind the earlier items of its own
+  context and never waits for a slot.
+- An error completion closes the open slot of its context, which goes out as
+  it is before the error completion. Reserved slots return at the release.
+- The bank is read for every lookup, including one that reuses the registered
+  entry, so an insert is written only in a cycle without a lookup to its bank.
+- A released context keeps its key in the bank. The lookup ignores it because
+  the context is not live.
+- A copy of a final completion that arrives after its tag has been issued
+  again cannot be told from a real completion and is outside what a requester
+  can detect. The models send such copies only until the tag is issued again.
+- The hold-off covers the fabric port's completion timeout, so no completion
+  of a request sent before a core reset arrives after it ends.
+
+Findings
+--------
+
+The pipeline model found four faults in the rules as first written. Each was
+fixed in the model as proposed below, and the model was run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Severity
+     - Fix
+   * - F1. Registered-entry reuse compares the 8-bit stored key (function,
+       generation, way). Two live contexts of one way can hold one key, so a
+       completion takes the entry of the other context.
+     - Serious, occurs with a correct fabric
+     - Reuse only when the function and the whole 14-bit tag equal those of
+       the previous header.
+   * - F2. Between a grant and its insert reaching the buffer, the bank still
+       holds the previous request's word. A stale completion with the old key
+       hits the new request.
+     - Serious when the fabric repeats a completion
+     - A sent bit per context, set when the request leaves R3 and cleared at
+       release, is read in C1 with the bank. A lookup hits only if it was set.
+   * - F3. The bank word and the insert buffer are compared side by side.
+       While a new insert waits for its bank, a stale completion matches the
+       old bank word.
+     - Serious when the fabric repeats a completion
+     - When the buffer holds an insert for the context, the newest such entry
+       replaces the bank word in the compare.
+   * - F4. With a one-entry holding register whose ready is "register empty",
+       a domain is granted at most every other cycle, so it cannot issue back
+       to back as the requirements demand.
+     - Serious, throughput
+     - Two holding entries per domain, with a registered ready that is high
+       while fewer than two are full.
+
+F1, cycle by cycle (one function, ordered domain 0, unordered domain 1):
+
+#. Cycle 4: context 0 (way 0, set 0) is granted with generation 0. It
+   completes and is released in cycle 9.
+#. Cycle 10: context 1 (way 0, set 1) is granted to domain 1 with generation
+   1 for a two-piece read.
+#. Cycle 12: context 2 is granted with generation 0 and released in cycle 17.
+#. Cycle 17: context 0 is granted again, with generation 1. Contexts 0 and 1
+   now hold the same key.
+#. Cycle 18: the first completion of context 1 enters and, in cycle 19, hits
+   and loads the registered entry. The completion of context 0 enters in
+   cycle 19.
+#. Cycle 20: the completion of context 0 has the previous header's key,
+   reuses the entry of context 1 and is sent with the requester ID and tag of
+   context 1's request.
+
+At full size the same happens whenever two live contexts of one way were
+granted a multiple of 16 grants apart on one function and their completions
+arrive back to back.
+
+F2, cycle by cycle:
+
+#. Cycle 4: context 0 is granted with generation 0. Its one-piece completion
+   ends the request and the context is released in cycle 9. The fabric keeps
+   a copy of that completion.
+#. Cycles 10 and 14: contexts 1 and 2 are granted, which moves the generation
+   on.
+#. Cycle 15: context 0 is granted again with generation 1. In the same cycle
+   the copy of its old final completion (generation 0) enters and reads the
+   bank, which still holds the old word. The new insert is in R2.
+#. Cycle 16: in C2 context 0 is busy and not ended, the buffer holds no entry
+   for it, and the old bank word matches. The copy is delivered as data of
+   the new request.
+
+A real completion of a request cannot enter C1 before the request has left
+R3, so the sent bit never drops one.
+
+F3, cycle by cycle (same start as F2):
+
+#. Cycle 15: context 0 is granted again with generation 1.
+#. Cycle 16: its insert enters the buffer and the request is sent.
+#. Cycle 17: the copy of the old final completion (generation 0) enters and
+   holds the bank of way 0, so the insert cannot be written.
+#. Cycle 18: in C2 the buffer entry (generation 1) does not match, the bank
+   word (generation 0) does, and the copy is delivered to the new request.
+
+F4 is shown with the unordered quota raised to 2 and an assertion on two
+grants of one domain in consecutive cycles. With one holding entry an
+exhaustive run without fabric copies (23,294,069 states) passes, so back-to-back
+grants are never reached. With two entries the assertion fails at once: the
+domain offers in cycles 3 and 4 and is granted in cycles 4 and 5.
+
+Counterexamples for the testbench
+---------------------------------
+
+Each row below is a scratch copy of a model with one rule of this
+specification removed, or one bug planted, and the check that caught it. Each
+becomes a directed testbench case. Cycle numbers are those of the pipeline
+model, and a piece is 64 bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule removed or bug planted
+     - Model
+     - Check that failed
+     - Sequence
+   * - Registered entry kept after the final completion
+     - Messages
+     - Registered entry of an earlier request reused
+     - Domain 0 request A gets context 0 with generation 0 and request B
+       context 1 with generation 1. A ends with an error completion, which
+       loads the registered entry. A leaves and context 0 is released. Domain
+       1 request C gets context 0 with generation 0 again, the same tag as A.
+       C's first completion reuses A's entry.
+   * - Registered entry kept after the final completion
+     - Pipeline
+     - Completion matched a context that is not its request's
+     - Context 0's final completion gets its lookup result in cycle 7. A copy
+       enters in cycle 8 and hits in cycle 9 through the registered entry,
+       although the context has ended.
+   * - A piece without a free slot is sent at once
+     - Messages
+     - Bytes out of address order
+     - Domain 0 holds an ordered read that waits for slots, so slot_hold is
+       high. Unordered read of three pieces on context 0: piece 0 opens a
+       slot, then one completion brings pieces 1 and 2. Piece 1 completes the
+       slot, which waits for the host port. Piece 2 may not open a slot and,
+       sent at once, reaches the host before pieces 0 and 1.
+   * - Error completion leaves the open slot waiting
+     - Messages
+     - Every busy context can progress
+     - Ordered whole-chunk read on context 0. Piece 0 goes to its reserved
+       slot. The error completion follows. The slot never reaches its chunk
+       end and the domain hangs.
+   * - No slot_hold
+     - Messages
+     - Ordered request starved of slots
+     - Domain 0 is granted a one-piece ordered read, then holds a read of one
+       and a half chunks that needs 2 + 1 free slots. An unordered read of
+       one and a half chunks in domain 1 opens a slot for each chunk while
+       the request waits, and the second opening fails the check.
+   * - No slot_hold
+     - Pipeline
+     - Ordered request starved of slots
+     - Cycle 7: an ordered grant reserves a slot and the next ordered request
+       is refused. Cycle 8: an unordered piece of context 0 opens a slot.
+       Cycle 15: an unordered piece of context 2 opens another while the
+       ordered request still waits.
+   * - Lookup compares the key only
+     - Messages and pipeline
+     - Completion matched the context of another request
+     - One-piece read on context 0 ends (an error completion in the messages
+       model). The fabric repeats the final completion, which still matches
+       the ended context. In the pipeline the copy enters in cycle 7, right
+       behind the final completion.
+   * - Final completion in C3 does not force a miss in C2
+     - Pipeline
+     - Completion matched a context that is not its request's
+     - The final completion of context 0 enters in cycle 6 and its copy in
+       cycle 7. In cycle 8 the final completion is in C3 while the copy is
+       looked up in C2, reads the context as live and hits.
+   * - Hold-off shorter than the completion timeout
+     - Messages
+     - Completion matched the context of another request
+     - A request is outstanding on context 0 with generation 0. A core reset
+       clears the core and the hold-off ends before the fabric has returned
+       the old completion. A new request gets context 0 and generation 0
+       again, and the old completion matches it.
+   * - Final piece bypasses an earlier chunk of its context
+     - Messages
+     - Bytes out of address order
+     - Unordered read of three pieces returned as one completion. Chunk 0
+       (pieces 0 and 1) is queued to go out. Piece 2 ends the request and,
+       taking the bypass ahead of chunk 0, reaches the host first.
+   * - Context released when its final completion is accepted (planted)
+     - Messages and pipeline
+     - Request released before its last byte
+     - One-piece read on context 0. Its completion ends the request and the
+       context is released while the piece still waits for the host port.
+   * - Stage two of the search ignores the pick in flight
+     - Pipeline
+     - A context is offered once
+     - Cycle 1: group 0 is picked. Cycle 2: context 0 is picked. Cycle 3:
+       context 0 moves to the offer and is picked again, so two grants can
+       take it.
+   * - Grant without the +1 slot
+     - Pipeline
+     - Slot pool overbooked
+     - Cycle 4: unordered context 0 is granted and cycle 6 ordered context 1.
+       Cycle 8: with one slot free an ordered grant of context 2 and the
+       opening of a slot for context 0's first piece happen together, and in
+       cycle 9 three slots are in use or reserved out of two.
+   * - Grant without P
+     - Pipeline
+     - Slot pool overbooked
+     - Ordered grants of contexts 2 and 3 in cycles 9 and 10, the second
+       before the first reservation is counted. In cycle 11 context 1's first
+       piece opens a slot, so two reservations and one open slot exceed the
+       two slots.
+   * - Registered reuse on the stored key (F1)
+     - Pipeline
+     - Completion matched a context that is not its request's
+     - As in F1.
+   * - Match before the request is sent (F2)
+     - Pipeline
+     - Completion matched a context that is not its request's
+     - As in F2.
+   * - Bank word and buffer compared side by side (F3)
+     - Pipeline
+     - Completion matched a context that is not its request's
+     - As in F3.
+
+Every counterexample is found within about 110,000 states (F1 is the
+largest), in a few seconds on one thread. The cycles of the pipeline model
+are counted from reset, and an event "in cycle n" takes effect at the clock
+edge that ends cycle n.
+
+What the models leave out
+-------------------------
+
+- The pipeline model has two slots, so the +1 of the grant rule lets only one
+  ordered request be outstanding. Its order queue never holds two entries (an
+  exhaustive run confirms this), so the pipeline model checks neither the
+  queue room rule with its push in flight nor grant order between two
+  requests. Grant order is checked by the messages model. Queue room needs a
+  testbench case with a quota above the queue depth.
+- The insert buffer fills in the pipeline model, but no sequence overflows it
+  even with the room test ignoring the insert in R2. The room rule rests on
+  the testbench.
+- The pipeline model merges C0 with C1, C6 with C7 and R3 with R2. The fabric
+  may answer one cycle earlier than the real port allows, and a release
+  happens in the cycle that its last item is chosen. Both make reuse earlier
+  than in the design. C4 placement is done at the C3 edge.
+- The pipeline model has no error completions and no core reset, and only
+  context 0 sends copies of its final completion. With copies from every
+  context the run takes about ten minutes. Errors, resets and the hold-off
+  are in the messages model.
+- In the pipeline model each completion is one piece, the ordered domain only
+  issues one-piece reads and the unordered domain whole-chunk reads. Reads of
+  several chunks, multi-piece completions and ordered merging are in the
+  messages model.
+- The host port is always ready in the pipeline model, and the output
+  sequencer takes the lowest ready context. Slots have no identity of their
+  own, which is exact because a freed slot can be taken again only in a
+  later cycle.
+- Tags have no set mixing and the hash is the identity. The bus and device
+  check of the requester ID, the event counters, the ring node and the
+  configuration handshake are not modelled.
+- The messages model has one set, so its tag is the key and F1 cannot occur
+  there.
+- Throughput and latency are not checked.

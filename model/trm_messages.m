@@ -1,11 +1,9 @@
--- Cormorant-TRM request and completion messages
-
 -- a piece is one 64-byte row and a chunk is two pieces, so merging and
 -- multi-chunk requests both occur at the smallest sizes
 const
   DOMAINS: 2;
   CONTEXTS: 2;
-  FUNCTIONS: 2;
+  FUNCTIONS: 1;
   GENERATIONS: 2;
   SLOTS: 3;
   ORDER_SLOTS: 3;
@@ -86,7 +84,7 @@ type
 
   fabric_state_t: enum { FAB_IDLE, FAB_ACTIVE, FAB_DONE };
 
-  -- the request as the fabric holds it, with its last completion for a duplicate
+  -- the request as the fabric holds it
   fabric_rec_t: record
     state: fabric_state_t;
     func: function_t;

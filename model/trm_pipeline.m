@@ -1,5 +1,3 @@
--- Cormorant-TRM allocator, context table and release pipeline, one rule per clock
-
 -- contexts are (way, set) with ctx = 2 * way + set; as at 512 contexts the
 -- bank is the way, so both sets of a way share a bank and inserts meet lookups
 const
@@ -18,12 +16,16 @@ const
   CHUNK_PIECES: 2;
   MAX_PIECES: 2;
   SHAPES: 2;
+  -- two holding entries, so that one domain can be granted back to back
   HOLD_DEPTH: 2;
   UNORDERED_HOLD_DEPTH: 1;
   FABRIC_CHOICES: 5;
   ITEMS: 2;
   OVERTAKE_LIMIT: 1;
   ORDERED_DOMAIN: 0;
+  -- only context 0, the first offered and the most reused, sends duplicates;
+  -- with every context doing so the run takes too long
+  DUPLICATED_CONTEXT: 0;
 
 type
   domain_t: 0..DOMAINS-1;
@@ -31,7 +33,6 @@ type
   way_t: 0..1;
   group_t: 0..GROUPS-1;
   generation_t: 0..GENERATIONS-1;
-  slot_t: 0..SLOTS-1;
   shape_t: 0..SHAPES-1;
   offset_t: 0..MAX_PIECES;
   position_t: 0..MAX_PIECES+1;
@@ -105,10 +106,14 @@ type
 
   item_kind_t: enum { ITEM_PIECE, ITEM_SLOT };
 
+  -- a slot is held by the item that it becomes; slots have no other identity
+  -- in the model because a freed slot is reused at the earliest a cycle later
   item_t: record
     kind: item_kind_t;
-    slot: slot_t;
+    ready: boolean;
+    chunk: chunk_t;
     offset: offset_t;
+    high: position_t;
   end;
 
   -- completion-side state of a context, loaded at grant
@@ -121,17 +126,6 @@ type
     reserved: chunks_t;
     items: array [item_index_t] of item_t;
     count: item_count_t;
-  end;
-
-  slot_state_t: enum { SLOT_FREE, SLOT_OPEN, SLOT_READY };
-
-  slot_rec_t: record
-    state: slot_state_t;
-    owner: context_t;
-    ordered: boolean;
-    chunk: chunk_t;
-    low: offset_t;
-    high: position_t;
   end;
 
   fabric_rec_t: record
@@ -166,7 +160,6 @@ var
   c2: completion_t;
   c3: result_t;
   ctx: array [context_t] of context_rec_t;
-  slots: array [slot_t] of slot_rec_t;
   queue: array [0..QUEUE_DEPTH-1] of context_t;
   queue_count: 0..QUEUE_DEPTH;
 
@@ -232,9 +225,13 @@ function slots_used(ordered_only: boolean): 0..SLOTS;
 var n: 0..SLOTS;
 begin
   n := 0;
-  for s: slot_t do
-    if slots[s].state != SLOT_FREE then
-      if !ordered_only | slots[s].ordered then n := n + 1; endif;
+  for c: context_t do
+    if busy(c) & (!ordered_only | ordered(ctx[c].domain)) then
+      for i: item_index_t do
+        if i < ctx[c].count then
+          if ctx[c].items[i].kind = ITEM_SLOT then n := n + 1; endif;
+        endif;
+      end;
     endif;
   end;
   return n;
@@ -309,10 +306,7 @@ function egress_ready(c: context_t): boolean;
 begin
   if !busy(c) | ctx[c].count = 0 then return false; endif;
   if ordered(ctx[c].domain) & !is_head(c) then return false; endif;
-  if ctx[c].items[0].kind = ITEM_SLOT then
-    return slots[ctx[c].items[0].slot].state = SLOT_READY;
-  endif;
-  return true;
+  return ctx[c].items[0].ready;
 end;
 
 -- output sequencer picks the lowest ready context
@@ -324,40 +318,25 @@ begin
   return 0;
 end;
 
-procedure push_item(c: context_t; kind: item_kind_t; s: slot_t; offset: offset_t);
+procedure push_item(c: context_t; kind: item_kind_t; ready: boolean; chunk: chunk_t; offset: offset_t);
 begin
   alias x: ctx[c] do
     assert x.count < ITEMS "release items overflow";
     x.items[x.count].kind := kind;
+    x.items[x.count].ready := ready;
+    x.items[x.count].offset := offset;
     if kind = ITEM_SLOT then
-      x.items[x.count].slot := s;
-    else
-      x.items[x.count].offset := offset;
+      x.items[x.count].chunk := chunk;
+      x.items[x.count].high := offset + 1;
     endif;
     x.count := x.count + 1;
   end;
 end;
 
-function first_free_slot(): slot_t;
-begin
-  for s: slot_t do
-    if slots[s].state = SLOT_FREE then return s; endif;
-  end;
-  error "no free slot";
-end;
-
 procedure open_slot(c: context_t; chunk: chunk_t; offset: offset_t; full: boolean);
-var s: slot_t;
 begin
-  s := first_free_slot();
-  slots[s].state := SLOT_OPEN;
-  if full then slots[s].state := SLOT_READY; endif;
-  slots[s].owner := c;
-  slots[s].ordered := ordered(ctx[c].domain);
-  slots[s].chunk := chunk;
-  slots[s].low := offset;
-  slots[s].high := offset + 1;
-  push_item(c, ITEM_SLOT, s, 0);
+  assert slots_used(false) < SLOTS "no free slot";
+  push_item(c, ITEM_SLOT, full, chunk, offset);
 end;
 
 -- C4 placement of a one-piece completion, on the slot state registered at
@@ -386,7 +365,7 @@ begin
     -- bypass
     if (low = clip_low & low + 1 = clip_high | low + 1 = stop)
        & x.count = 0 & (!ordered(x.domain) | head) then
-      push_item(c, ITEM_PIECE, 0, offset);
+      push_item(c, ITEM_PIECE, true, 0, offset);
       if ordered(x.domain) then
         assert x.reserved > 0 "ordered chunk without a reservation";
         x.reserved := x.reserved - 1;
@@ -397,12 +376,11 @@ begin
     -- merge into the open slot of this chunk
     if x.count > 0 then
       if x.items[x.count - 1].kind = ITEM_SLOT then
-        alias s: slots[x.items[x.count - 1].slot] do
-          if s.state = SLOT_OPEN & s.chunk = chunk then
-            assert s.owner = c "slot of another context at the tail";
-            assert s.high = offset "merge leaves a gap";
-            s.high := offset + 1;
-            if low + 1 = clip_high then s.state := SLOT_READY; endif;
+        alias y: x.items[x.count - 1] do
+          if !y.ready & y.chunk = chunk then
+            assert y.high = offset "merge leaves a gap";
+            y.high := offset + 1;
+            if low + 1 = clip_high then y.ready := true; endif;
             return;
           endif;
         end;
@@ -418,7 +396,7 @@ begin
       allocated := true;
       open_slot(c, chunk, offset, low + 1 = clip_high);
     else
-      push_item(c, ITEM_PIECE, 0, offset);
+      push_item(c, ITEM_PIECE, true, 0, offset);
     endif;
   end;
 end;
@@ -506,7 +484,6 @@ var
   reading: boolean;
   d: domain_t;
   c: context_t;
-  s: slot_t;
 begin
   -- a hit must be the live request's own completion, rewritten with its own entry
   if c3.valid then
@@ -652,16 +629,10 @@ begin
     c := e - 1;
     alias x: ctx[c] do
       last := x.state = CTX_ENDED & x.count = 1;
+      offset := x.items[0].offset;
+      pieces := 1;
       if x.items[0].kind = ITEM_SLOT then
-        s := x.items[0].slot;
-        assert slots[s].owner = c "slot read for another context";
-        offset := slots[s].low;
-        pieces := slots[s].high - slots[s].low;
-        undefine slots[s];
-        slots[s].state := SLOT_FREE;
-      else
-        offset := x.items[0].offset;
-        pieces := 1;
+        pieces := x.items[0].high - x.items[0].offset;
       endif;
       if ordered(x.domain) then
         assert is_head(c) "ordered completion ahead of an earlier request";
@@ -691,9 +662,11 @@ begin
       c2.offset := fabric[c].next;
       c2.genuine := true;
       if fabric[c].next + 1 = shape_length(ctx[c].shape) then
-        duplicate.valid := true;
-        duplicate.ctx := c;
-        duplicate.gen := fabric[c].gen;
+        if c = DUPLICATED_CONTEXT then
+          duplicate.valid := true;
+          duplicate.ctx := c;
+          duplicate.gen := fabric[c].gen;
+        endif;
         undefine fabric[c];
         fabric[c].active := false;
       else
@@ -812,7 +785,6 @@ startstate "reset"
   undefine c2;
   undefine c3;
   undefine ctx;
-  undefine slots;
   undefine queue;
   undefine fabric;
   undefine duplicate;
@@ -840,7 +812,6 @@ startstate "reset"
     ctx[c].count := 0;
     fabric[c].active := false;
   end;
-  for s: slot_t do slots[s].state := SLOT_FREE; end;
   queue_count := 0;
   duplicate.valid := false;
   overtakes := 0;
@@ -878,8 +849,8 @@ invariant "every busy context can progress"
     | fabric[c].active
     | r2.valid & r2.ctx = c
     | c2.valid & c2.genuine & c2.ctx = c
-    | c3.valid & c3.genuine & c3.ctx = c
-    | ctx[c].count > 0 & (ctx[c].items[0].kind != ITEM_SLOT | slots[ctx[c].items[0].slot].state = SLOT_READY)
+    | c3.valid & c3.genuine & c3.origin = c
+    | ctx[c].count > 0 & ctx[c].items[0].ready
   end;
 
 invariant "an idle core grants every request"

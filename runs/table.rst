@@ -1,0 +1,41 @@
+Runs
+====
+
+One row for each run that decided something. Timing is setup at the slow
+corner and hold at the fast corner, fast mode, with placement parasitics and
+ideal clocks where the stage is placement. Area is standard-cell area without
+macros and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+   * - trial 1024 contexts
+     - ``561a1e6``
+     - global placement
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 55,063
+     - not read
+   * - trial 512 contexts
+     - ``561a1e6`` with ``CONTEXTS`` 512
+     - detailed placement
+     - -2.0
+     - -2
+     - -10.9
+     - not run
+     - not run
+     - 48,015
+     - 8,626
