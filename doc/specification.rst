@@ -370,9 +370,11 @@ At 1024 contexts the bank is ``{w, s[0]}`` and the bank address is
 contexts the bank is *w* and the address is ``s[7:0]``. The tag names the way,
 so a lookup reads exactly one bank.
 
-An insert waits in a two-entry insert buffer until its bank has no lookup in a
-cycle, and is then written. Lookups compare the buffer as well as the bank, and
-are never stalled by inserts. A request leaves for the fabric only after its
+An insert waits in a three-entry insert buffer until its bank has no lookup in a
+cycle, and is then written. Lookups compare the buffer as well as the bank. Where the buffer holds an
+insert for the context, its newest entry takes the place of the bank word,
+which still holds the previous request's word (fault F3). Lookups are never
+stalled by inserts. A request leaves for the fabric only after its
 insert is in the buffer, so no completion can find its entry missing.
 
 A lookup hits when all of the following hold:
@@ -384,13 +386,15 @@ A lookup hits when all of the following hold:
 * The stored key equals ``{f, tag[13:10], w}`` of the completion.
 
 Every other completion misses. During a hold-off no context is live, so every
-completion misses. The live condition is held in a flip-flop per
-context, set at grant and cleared when the final or error completion is
+completion misses. The live condition is held in a flip-flop per context, set when the grant
+reaches the table with its insert (fault F2) and cleared when the final or error completion is
 accepted in C3. A duplicate of a final completion therefore misses and never
 releases a context or decrements a count a second time.
 
-A completion whose key equals that of the previous header reuses the
-registered entry and does not read the bank. The registered entry is
+A completion whose function and whole 14-bit tag equal those of the
+previous hit reuses the registered entry. The key alone is not enough,
+because two live contexts of one way can hold the same key (see "Protocol
+models", fault F1). The registered entry is
 invalidated when its context's final or error completion passes C3, and at
 reset, so the next completion with that key reads the bank or the insert
 buffer again.
