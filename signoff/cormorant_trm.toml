@@ -3,21 +3,21 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/cormorant_trm/base/1_synth.v"
-odb = "build/flow/results/asap7/cormorant_trm/base/6_final.odb"
-gds = "build/flow/results/asap7/cormorant_trm/base/6_final.gds"
+synth = "build/cormorant_trm/1_2_yosys.v"
+odb = "build/cormorant_trm/6_final.odb"
+gds = "build/cormorant_trm/6_final.gds"
 
 [[mode]]
 name = "fast"
-sdc = ["constraints/fast.sdc"]
+sdc = ["constraints/cormorant_trm.sdc"]
 
 [[mode]]
 name = "reduced"
-sdc = ["constraints/reduced.sdc"]
+sdc = ["constraints/cormorant_trm.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/cormorant_trm.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
