@@ -441,7 +441,7 @@ OHC-C word.
      - passed
    * - 102:96
      - lower address
-     - bits 5:0 place the data lanes; must agree with the byte count
+     - not used, the block derives the position from the byte count
    * - all others
      -
      - passed
@@ -561,10 +561,7 @@ A completion misses when any of the following holds:
 * its function and tag name no outstanding request,
 * the final or error completion of that request has already been taken,
 * it arrives between a core reset and the end of the hold-off,
-* at 512 contexts, bit 9 of its tag is set,
-* its lower address differs from bits 6:0 of the address of its first byte,
-  found from the request's address and the byte count remaining (a fabric
-  that keeps the PCI Express rule for the lower address never sends one).
+* at 512 contexts, bit 9 of its tag is set.
 
 A completion that misses is taken whole and nothing of it reaches the host. It is
 counted once, in ``HOLDOFF_DROPPED`` while the hold-off is active and in

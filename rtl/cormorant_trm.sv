@@ -120,9 +120,8 @@ module cormorant_trm
   logic [12:0] beat_byte_count;
   logic [2:0] beat_status;
   logic beat_has_data;
-  logic [5:0] beat_first_lane;
   logic beat_ends_request;
-  logic [12:0] beat_extent;
+  logic [12:0] beat_last_offset;
 
   // from completion rewrite
   logic stage3_valid;

@@ -1,7 +1,6 @@
 module trm_cpl_egress
   import trm_pkg::*;
 #(
-  parameter int SLOT_COUNT = 30,
   parameter int RING_ROWS = 8
 ) (
   input  logic clk,
@@ -399,15 +398,8 @@ module trm_cpl_egress
       flight_valid <= issued & !drop;
       if (drop) begin
         replay[0] <= flight;
-        if (issued) begin
-          replay[1] <= issue_beat;
-          replay_count <= 2'd2;
-        end else if (replay_count != 2'd0) begin
-          replay[1] <= replay[0];
-          replay_count <= 2'd2;
-        end else begin
-          replay_count <= 2'd1;
-        end
+        replay[1] <= issue_beat;
+        replay_count <= issued ? 2'd2 : 2'd1;
       end else if (replay_issue) begin
         replay[0] <= replay[1];
         replay_count <= replay_count - 2'd1;
@@ -568,6 +560,9 @@ module trm_cpl_egress
   end
 
   // the ring never holds more rows than it has, and items never overrun their queue
+  // A replayed read is issued only once the host register has emptied, so it always commits and
+  // a drop never finds replays waiting.
+  drop_alone : assert property (@(posedge clk) disable iff (!rst_n) drop |-> (replay_count == 2'd0));
   ring_bound : assert property (@(posedge clk) disable iff (!rst_n) ring_used <= 4'(RING_ROWS));
   item_bound : assert property (@(posedge clk) disable iff (!rst_n)
     enqueue_valid |-> item_count < (ITEM_BITS+1)'(ITEM_DEPTH));

@@ -37,9 +37,8 @@ module trm_cpl_ingress
   output logic [12:0] beat_byte_count,
   output logic [2:0] beat_status,
   output logic beat_has_data,
-  output logic [5:0] beat_first_lane,
   output logic beat_ends_request,
-  output logic [12:0] beat_extent
+  output logic [12:0] beat_last_offset
 );
 
   logic ready;
@@ -53,7 +52,6 @@ module trm_cpl_ingress
   logic [9:0] length;
   logic [12:0] field_bytes;
   logic [12:0] field_byte_count;
-  logic [5:0] field_first_lane;
 
   logic stage1_sop;
   logic stage1_eop;
@@ -62,9 +60,8 @@ module trm_cpl_ingress
   logic [12:0] stage1_byte_count;
   logic [2:0] stage1_status;
   logic stage1_has_data;
-  logic [5:0] stage1_first_lane;
   logic stage1_ends_request;
-  logic [12:0] stage1_extent;
+  logic [12:0] stage1_last_offset;
 
   logic [4:0] pending;
   logic fits_accept;
@@ -100,7 +97,6 @@ module trm_cpl_ingress
   assign length = stage0_hdr[CPL_LEN_LSB +: 10];
   assign field_bytes = (length == 10'd0) ? 13'd4096 : {1'b0, length, 2'b00};
   assign field_byte_count = (stage0_hdr[CPL_BCOUNT_LSB +: 13] == 13'd0) ? 13'd4096 : stage0_hdr[CPL_BCOUNT_LSB +: 13];
-  assign field_first_lane = stage0_hdr[CPL_LADDR_LSB +: 6];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -120,9 +116,8 @@ module trm_cpl_ingress
     stage1_byte_count <= field_byte_count;
     stage1_status <= stage0_hdr[CPL_STATUS_LSB +: 3];
     stage1_has_data <= stage0_hdr[CPL_DATA_BIT];
-    stage1_first_lane <= field_first_lane;
     stage1_ends_request <= (field_byte_count == field_bytes);
-    stage1_extent <= {7'd0, field_first_lane} + field_bytes - 13'd1;
+    stage1_last_offset <= field_bytes - 13'd1;
   end
 
   // waiting for the lookup result
@@ -134,9 +129,8 @@ module trm_cpl_ingress
     beat_byte_count <= stage1_byte_count;
     beat_status <= stage1_status;
     beat_has_data <= stage1_has_data;
-    beat_first_lane <= stage1_first_lane;
     beat_ends_request <= stage1_ends_request;
-    beat_extent <= stage1_extent;
+    beat_last_offset <= stage1_last_offset;
   end
 
   // throttle

@@ -1,8 +1,6 @@
 module trm_cpl_rewrite
   import trm_pkg::*;
-#(
-  parameter int SLOT_COUNT = 30
-) (
+(
   input  logic clk,
   input  logic rst_n,
 
@@ -15,9 +13,8 @@ module trm_cpl_rewrite
   input  logic [12:0] beat_byte_count,
   input  logic [2:0] beat_status,
   input  logic beat_has_data,
-  input  logic [5:0] beat_first_lane,
   input  logic beat_ends_request,
-  input  logic [12:0] beat_extent,
+  input  logic [12:0] beat_last_offset,
 
   // lookup result, valid with the sop beat
   input  logic lookup_hit,
@@ -89,6 +86,7 @@ module trm_cpl_rewrite
 
   logic [12:0] request_bytes;
   logic [12:0] position;
+  logic [12:0] extent;
   logic [6:0] row_after;
   logic [7:0] end_low;
   logic [CHUNK_BITS-1:0] returned;
@@ -160,6 +158,10 @@ module trm_cpl_rewrite
   assign row_after = 7'(({6'd0, lookup_entry.addr} + {1'b0, request_bytes} - {1'b0, beat_byte_count} + 14'd64) >> 6);
   assign end_low = lookup_entry.addr + request_bytes[7:0] - 8'd1;
 
+  // The lower address field of a fabric completion is not used. Its first lane comes from the
+  // position, and so does the lane of its last byte.
+  assign extent = {7'd0, position[5:0]} + beat_last_offset;
+
   // chunks of the request after the one that holds this completion's first byte, and the same
   // less one for an error that finds that chunk open
   assign returned = CHUNK_BITS'(({1'b0, beat_byte_count} + 14'd254 - {6'd0, end_low}) >> 8);
@@ -179,8 +181,8 @@ module trm_cpl_rewrite
 
   // row walk
   assign row = beat_sop ? position[12:6] : current_row;
-  assign left = beat_sop ? beat_extent[12:6] : current_left;
-  assign extent_low = beat_sop ? beat_extent[5:0] : current_extent_low;
+  assign left = beat_sop ? extent[12:6] : current_left;
+  assign extent_low = beat_sop ? extent[5:0] : current_extent_low;
   assign ends = beat_sop ? beat_ends_request : current_ends;
 
   // piece starting at this beat
@@ -196,7 +198,7 @@ module trm_cpl_rewrite
   assign piece_end = beat_eop | (row[1:0] == 2'd3);
 
   // lanes
-  assign low_lane = beat_sop ? beat_first_lane : 6'd0;
+  assign low_lane = beat_sop ? position[5:0] : 6'd0;
   assign high_lane = beat_eop ? extent_low : 6'd63;
 
   always_comb begin
@@ -225,7 +227,7 @@ module trm_cpl_rewrite
       current_tag <= lookup_entry.tag;
       current_passthrough <= beat_passthrough;
       current_ends <= beat_ends_request;
-      current_extent_low <= beat_extent[5:0];
+      current_extent_low <= extent[5:0];
     end
     if (beat_valid) begin
       current_row <= beat_sop ? row_after : current_row + 7'd1;

@@ -1,8 +1,6 @@
 module trm_slot_ctl
   import trm_pkg::*;
-#(
-  parameter int SLOT_COUNT = 30
-) (
+(
   input  logic clk,
   input  logic rst_n,
 

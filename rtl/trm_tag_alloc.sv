@@ -226,23 +226,32 @@ module trm_tag_alloc
     end
   end
 
-  // per-domain credit: the three possible outcomes come from one difference
-  // of registers, and the release and the grant only select among them
+  // per-domain credit: both outcomes of the grant are formed from registers
+  // and the release, and the grant only selects one of them
   logic [DOMAINS-1:0][COUNT_BITS-1:0] outstanding;
   logic [DOMAINS-1:0] under_quota;
   logic [DOMAINS-1:0] credit_release;
-  logic [DOMAINS-1:0] under_after_release;
-  logic [DOMAINS-1:0] under_now;
-  logic [DOMAINS-1:0] under_after_grant;
+  logic [DOMAINS-1:0][COUNT_BITS-1:0] count_granted;
+  logic [DOMAINS-1:0][COUNT_BITS-1:0] count_idle;
+  logic [DOMAINS-1:0] under_granted;
+  logic [DOMAINS-1:0] under_idle;
 
   always_comb begin
     for (int d = 0; d < DOMAINS; d++) begin
       logic signed [COUNT_BITS:0] headroom;
       credit_release[d] = release_valid & (release_domain == 3'(d)) & (outstanding[d] != '0);
       headroom = signed'((COUNT_BITS+1)'(quota[d]) - (COUNT_BITS+1)'(outstanding[d]));
-      under_after_release[d] = headroom >= 0;
-      under_now[d] = headroom > 0;
-      under_after_grant[d] = headroom > 1;
+      if (credit_release[d]) begin
+        count_granted[d] = outstanding[d];
+        count_idle[d] = outstanding[d] - 11'd1;
+        under_granted[d] = headroom > 0;
+        under_idle[d] = headroom >= 0;
+      end else begin
+        count_granted[d] = outstanding[d] + 11'd1;
+        count_idle[d] = outstanding[d];
+        under_granted[d] = headroom > 1;
+        under_idle[d] = headroom > 0;
+      end
     end
   end
 
@@ -252,84 +261,41 @@ module trm_tag_alloc
       under_quota <= '0;
     end else begin
       for (int d = 0; d < DOMAINS; d++) begin
-        case ({grant_pick[d], credit_release[d]})
-          2'b10: begin
-            outstanding[d] <= outstanding[d] + 11'd1;
-            under_quota[d] <= under_after_grant[d];
-          end
-          2'b01: begin
-            outstanding[d] <= outstanding[d] - 11'd1;
-            under_quota[d] <= under_after_release[d];
-          end
-          default: begin
-            under_quota[d] <= under_now[d];
-          end
-        endcase
+        outstanding[d] <= grant_pick[d] ? count_granted[d] : count_idle[d];
+        under_quota[d] <= grant_pick[d] ? under_granted[d] : under_idle[d];
       end
     end
   end
 
-  // ordered conditions
+  // ordered conditions, exact against this cycle's slot counts. P, the
+  // reservation of last cycle's grant, is not yet in slot_free or slot_ordered.
+  // ORDER_SLOTS - P is registered with P to keep one subtraction ahead of the
+  // pick, so a new ORDER_SLOTS value acts one cycle after it arrives.
   logic [CHUNK_BITS-1:0] reserved_last;
+  logic [6:0] order_limit;
   logic [DOMAINS-1:0] pushed_last;
-  logic signed [7:0] free_margin;
-  logic signed [7:0] order_margin;
-  logic signed [7:0] free_base;
-  logic signed [7:0] order_base;
-  logic signed [DOMAINS-1:0][7:0] free_after;
-  logic signed [DOMAINS-1:0][7:0] order_after;
-  logic signed [7:0] free_margin_next;
-  logic signed [7:0] order_margin_next;
   logic [DOMAINS-1:0] slot_fit;
   logic [DOMAINS-1:0] queue_fit;
-  logic [DOMAINS-1:0] order_fit;
 
-  // the margins are formed from last cycle's slot counts. In one cycle the
-  // free count falls by at most the reservation then arriving plus one
-  // unordered slot, and the ordered count rises by at most that reservation,
-  // so chunks within both margins also fit this cycle's counts. The
-  // reservation of this cycle's grant is taken off before the register, one
-  // candidate per domain, so the grant loop only compares chunks with it.
-  assign free_base = 8'(slot_free) - 8'(reserved_last) - 8'sd2;
-  assign order_base = 8'(cfg.order_slots) - 8'(slot_ordered) - 8'(reserved_last);
+  logic signed [6:0] free_room;
+  logic signed [6:0] order_room;
 
-  always_comb begin
-    free_margin_next = free_base;
-    order_margin_next = order_base;
-    for (int d = 0; d < DOMAINS; d++) begin
-      free_after[d] = free_base - 8'(pending_chunks[d]);
-      order_after[d] = order_base - 8'(pending_chunks[d]);
-      if (grant_pick[d] && pending_ordered[d]) begin
-        free_margin_next = free_after[d];
-        order_margin_next = order_after[d];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      free_margin <= '0;
-      order_margin <= '0;
-    end else begin
-      free_margin <= free_margin_next;
-      order_margin <= order_margin_next;
-    end
-  end
+  assign free_room = signed'(7'(slot_free) + ~7'(reserved_last));
+  assign order_room = signed'(7'(order_limit) - 7'(slot_ordered));
 
   always_comb begin
     for (int d = 0; d < DOMAINS; d++) begin
-      logic signed [7:0] need;
-      need = signed'(8'(pending_chunks[d]));
-      slot_fit[d] = (need <= free_margin) & (need <= order_margin);
+      logic signed [6:0] need;
+      need = signed'(7'(pending_chunks[d]));
+      slot_fit[d] = (need <= free_room) & (need <= order_room);
       queue_fit[d] = pushed_last[d] ? queue_room2[d] : queue_room1[d];
-      order_fit[d] = ~pending_ordered[d] | (slot_fit[d] & queue_fit[d]);
     end
   end
 
   // grant loop
-  logic [DOMAINS-1:0] slot_hint;
   logic [DOMAINS-1:0] hold_domain;
   logic [DOMAINS-1:0] round_mask;
+  logic [DOMAINS-1:0] order_fit;
   logic [DOMAINS-1:0] candidate;
   logic [DOMAINS-1:0] pick;
   logic request_room;
@@ -337,24 +303,31 @@ module trm_tag_alloc
   logic grant_any;
   logic [DOMAINS-1:0] round_next;
 
-  // an ordered domain enters the pick on last cycle's slot and queue result,
-  // and the fresh result only confirms the winner. This keeps the slot
-  // arithmetic beside the pick instead of ahead of it. An empty domain keeps
-  // the hint set, so a request arriving there is tried in its first cycle.
-  assign candidate = pending & under_quota
-                   & (~pending_ordered | (slot_hint & (hold_domain | {DOMAINS{~slot_hold}})));
+  // only domains that can be granted in this cycle take part in the pick, so
+  // a domain held by its quota, slots or queue never takes a grant cycle.
+  assign order_fit = slot_fit & queue_fit & (hold_domain | {DOMAINS{~slot_hold}});
+  assign candidate = pending & under_quota & (~pending_ordered | order_fit);
 
+  // round-robin pick: the domains above the last granted one come first, in
+  // ascending order, then the others
   always_comb begin
-    if (|(candidate & round_mask)) begin
-      pick = first_domain(candidate & round_mask);
-    end else begin
-      pick = first_domain(candidate);
+    for (int d = 0; d < DOMAINS; d++) begin
+      logic blocked;
+      blocked = 1'b0;
+      for (int j = 0; j < DOMAINS; j++) begin
+        if (j < d) begin
+          blocked = blocked | (candidate[j] & (round_mask[j] | ~round_mask[d]));
+        end else if (j > d) begin
+          blocked = blocked | (candidate[j] & round_mask[j] & ~round_mask[d]);
+        end
+      end
+      pick[d] = candidate[d] & ~blocked;
     end
   end
 
   assign request_room = grant_valid ? (insert_room2 & egress_room2) : (insert_room1 & egress_room1);
   assign grant_go = cfg_valid & ~holdoff_active & (offer_count != '0) & request_room;
-  assign grant_pick = pick & order_fit & {DOMAINS{grant_go}};
+  assign grant_pick = pick & {DOMAINS{grant_go}};
   assign grant_any = |grant_pick;
 
   assign round_next = domains_above(grant_pick);
@@ -376,12 +349,10 @@ module trm_tag_alloc
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_hint <= '0;
       slot_hold <= 1'b0;
       hold_domain <= '0;
       round_mask <= '0;
     end else begin
-      slot_hint <= (slot_fit & queue_fit) | ~pending;
       if (slot_hold) begin
         if (|(grant_pick & hold_domain)) begin
           slot_hold <= 1'b0;
@@ -475,12 +446,25 @@ module trm_tag_alloc
     end
   end
 
+  logic [DOMAINS-1:0][6:0] limit_after;
+  logic [6:0] pick_limit;
+
+  always_comb begin
+    pick_limit = 7'(cfg.order_slots) & {7{~|(grant_pick & pending_ordered)}};
+    for (int d = 0; d < DOMAINS; d++) begin
+      limit_after[d] = 7'(cfg.order_slots) - 7'(pending_chunks[d]);
+      pick_limit = pick_limit | (limit_after[d] & {7{grant_pick[d] & pending_ordered[d]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserved_last <= '0;
+      order_limit <= '0;
       pushed_last <= '0;
     end else begin
       reserved_last <= pick_reserve;
+      order_limit <= pick_limit;
       pushed_last <= grant_pick & pending_ordered;
     end
   end
@@ -492,10 +476,8 @@ module trm_tag_alloc
       grant_ordered <= 1'b0;
     end else begin
       grant_valid <= grant_any;
-      if (grant_any) begin
-        grant_domain <= pick_domain;
-        grant_ordered <= |(grant_pick & pending_ordered);
-      end
+      grant_domain <= pick_domain;
+      grant_ordered <= |(grant_pick & pending_ordered);
     end
   end
 

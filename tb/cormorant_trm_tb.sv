@@ -12,8 +12,7 @@ module cormorant_trm_tb;
   localparam real RING_DRIVE_NS = 0.5;
   localparam int CORE_RESET_CYCLES = 4;
   localparam real RING_RESET_NS = 40.0;
-  localparam real BOTH_RESET_NS = 40.0;
-  localparam int SLOT_MARGIN = 30;
+  localparam int SLOT_MARGIN = SLOT_COUNT - 2;
   localparam int MAX_ERRORS = 5;
 
   logic clk_a;
@@ -292,7 +291,6 @@ module cormorant_trm_tb;
   int park_domains;
   int max_live;
   int stray_permille;
-  int lower_address_noise_pct;
   bit traffic_stop;
 
   // requests
@@ -319,6 +317,8 @@ module cormorant_trm_tb;
   bit tight_latched;
   longint relaxed_until;
   bit check_order_slots;
+  bit check_order_reserve;
+  int most_ordered_held;
 
   // expected event counts since the last core reset
   longint expect_unexpected;
@@ -332,7 +332,9 @@ module cormorant_trm_tb;
   int ready_watch;
   logic [DOMAINS-1:0] ready_seen;
   bit fab_ready_seen;
-  bit ready_late;
+  bit ready_early;
+  real xlat_ready_earliest;
+  longint release_cycle;
 
   // statistics
   longint host_beats;
@@ -507,6 +509,20 @@ module cormorant_trm_tb;
     return held;
   endfunction
 
+  // fewest slots that granted ordered requests can hold: a chunk is let go once its completion starts
+  function automatic int ordered_slots_least();
+    trm_request r;
+    int held;
+    held = 0;
+    for (int d = 0; d < DOMAINS; d++) begin
+      foreach (ordered_open[d][i]) begin
+        r = requests[ordered_open[d][i]];
+        if (r.granted && !r.done) held += r.chunks() - r.started_chunks();
+      end
+    end
+    return held;
+  endfunction
+
   function automatic void explain_fab_req(input logic [REQ_HDR_BITS-1:0] hdr);
     trm_request r;
     logic [2:0] func;
@@ -545,6 +561,7 @@ module cormorant_trm_tb;
       piece.stop = stop;
       piece.status = 3'd0;
       piece.data_bytes = stop - offset;
+      piece.lower_flip = '0;
       job.pieces.push_back(piece);
       offset = stop;
     end
@@ -624,6 +641,13 @@ module cormorant_trm_tb;
           fail($sformatf("ordered request %0d of %0d chunks granted with %0d ordered slots held, limit %0d",
                          r.serial, r.chunks(), held, core_cfg.order_slots));
       end
+      if (check_order_reserve) begin
+        held = ordered_slots_least();
+        if (held > ordered_slot_bound(core_cfg.order_slots))
+          fail($sformatf("ordered request %0d brings the ordered chunks held to %0d, at most %0d of %0d slots",
+                         r.serial, held, ordered_slot_bound(core_cfg.order_slots), SLOT_COUNT));
+        if (held > most_ordered_held) most_ordered_held = held;
+      end
     end
     grants_total++;
     holdoff_possible = 1'b0;
@@ -655,10 +679,8 @@ module cormorant_trm_tb;
     c.stop = piece.stop;
     count = (piece.status == 3'd0) ? piece.stop - piece.start : piece.data_bytes;
     requester = {core_cfg.bus, core_cfg.device, r.func};
-    // the block derives the lower address itself, so the field may carry anything
     c.hdr = make_cpl_hdr(random_cpl_bits(), requester, r.fabric_tag, count, r.bytes - piece.start, piece.status,
-                         16'(random32()),
-                         chance(lower_address_noise_pct) ? 7'(random32()) : r.lower_address(piece.start));
+                         16'(random32()), r.lower_address(piece.start) ^ piece.lower_flip);
     if (count == 0) begin
       c.beats.push_back(random_data());
     end else begin
@@ -697,7 +719,7 @@ module cormorant_trm_tb;
     r = requests[job.serial];
     if (r.lost) begin
       outcome = EXPECT_HOLDOFF;
-    end else if (piece.kind == PIECE_DUPLICATE) begin
+    end else if (piece.kind == PIECE_DUPLICATE || piece.lower_flip != '0) begin
       outcome = EXPECT_UNEXPECTED;
     end else begin
       outcome = EXPECT_HIT;
@@ -835,7 +857,9 @@ module cormorant_trm_tb;
     return r.serial;
   endfunction
 
-  // kind 0: foreign bus or device with a live tag; 1: another key on a busy context; 2: an idle context
+  // kind 0: foreign bus or device with a live tag; 1: another key on a busy context; 2: an idle context;
+  // 3: a live tag with bit 9 set, beyond the tags of 512 contexts. Apart from that one fault, a stray on a
+  // live request is placed where that request's next completion would be.
   function automatic bit add_stray(input int kind, input longint not_before);
     trm_fabric_cpl c;
     trm_request r;
@@ -844,8 +868,10 @@ module cormorant_trm_tb;
     logic [2:0] func;
     logic [GEN_BITS-1:0] gen;
     logic [12:0] bridge;
+    logic [6:0] lower_address;
     int serial;
     int count;
+    int remaining;
     int rows;
     serial = -1;
     if (kind == 2) begin
@@ -853,6 +879,9 @@ module cormorant_trm_tb;
       tag = 14'(random32());
       if (live_ctx.exists(tag_context(func, tag))) return 1'b0;
       requester = {core_cfg.bus, core_cfg.device, func};
+      count = chance(30) ? 0 : 4 * random_range(1, 48);
+      remaining = random_range(count, 4096);
+      lower_address = 7'(random32());
     end else begin
       serial = random_live_serial();
       if (serial < 0) return 1'b0;
@@ -861,6 +890,9 @@ module cormorant_trm_tb;
         bridge = {core_cfg.bus, core_cfg.device} ^ 13'(1 << random_range(0, 12));
         requester = {bridge, r.func};
         tag = r.fabric_tag;
+      end else if (kind == 3) begin
+        requester = {core_cfg.bus, core_cfg.device, r.func};
+        tag = r.fabric_tag | 14'(1 << 9);
       end else begin
         func = r.func;
         gen = tag_gen(r.fabric_tag);
@@ -872,16 +904,26 @@ module cormorant_trm_tb;
         tag = tag_of(func, gen, way_of(CTX_BITS'(r.ctx)), set_of(CTX_BITS'(r.ctx)));
         requester = {core_cfg.bus, core_cfg.device, func};
       end
+      remaining = r.bytes - r.received;
+      count = chance(30) ? 0 : 4 * random_range(1, 48);
+      if (count > remaining) count = remaining;
+      lower_address = r.lower_address(r.received);
     end
     c = new(-1, PIECE_DATA, EXPECT_UNEXPECTED);
     c.not_before = not_before;
-    count = chance(30) ? 0 : 4 * random_range(1, 48);
-    c.hdr = make_cpl_hdr(random_cpl_bits(), requester, tag, count, random_range(count, 4096),
-                         chance(25) ? 3'(random_range(1, 7)) : 3'd0, 16'(random32()), 7'(random32()));
+    c.hdr = make_cpl_hdr(random_cpl_bits(), requester, tag, count, remaining,
+                         chance(25) ? 3'(random_range(1, 7)) : 3'd0, 16'(random32()), lower_address);
     rows = (count == 0) ? 1 : (count + 63) / 64 + random_range(0, 1);
     for (int i = 0; i < rows; i++) c.beats.push_back(random_data());
     fabric_extra.push_back(c);
     return 1'b1;
+  endfunction
+
+  function automatic int random_stray_kind();
+    int kind;
+    kind = random_range(0, 2);
+    if (kind == 2) kind = (SET_BITS < 9) ? 3 : 0;
+    return kind;
   endfunction
 
   // host port
@@ -1015,23 +1057,21 @@ module cormorant_trm_tb;
       return;
     end
 
-    // readies after a core reset
+    // readies after a core reset: the fabric side at once, requests once the configuration is loaded
     if (ready_watch >= 0) begin
+      ready_watch++;
+      if (xlat_req_ready != '0 && $realtime < xlat_ready_earliest && !ready_early) begin
+        fail($sformatf("xlat_req_ready %b before the ring node could send the configuration", xlat_req_ready));
+        ready_early = 1'b1;
+      end
+      if (ready_seen != '1 && (ready_seen | xlat_req_ready) == '1)
+        note($sformatf("xlat_req_ready up %0d cycles after the core reset", ready_watch - 1));
       ready_seen = ready_seen | xlat_req_ready;
       fab_ready_seen = fab_ready_seen | fab_cpl_ready;
-      ready_watch++;
-      if (ready_seen == '1 && fab_ready_seen) begin
-        if (ready_watch > 5 && !ready_late) begin
-          fail($sformatf("readies rose %0d cycles after the core reset, limit 4", ready_watch - 1));
-          ready_late = 1'b1;
-        end else if (ready_watch > 5) begin
-          note($sformatf("readies rose %0d cycles after the core reset again", ready_watch - 1));
-        end
-        ready_watch = -1;
-      end else if (ready_watch > 4000) begin
-        fail($sformatf("readies not up after the core reset: xlat %b fabric %b", ready_seen, fab_ready_seen));
-        ready_watch = -1;
-      end
+      if (ready_watch == 5 && !fab_ready_seen) fail("fab_cpl_ready not up 4 cycles after the core reset");
+      if (ready_watch == 251 && ready_seen != '1)
+        fail($sformatf("xlat_req_ready %b 250 cycles after the core reset", ready_seen));
+      if ((ready_seen == '1 && fab_ready_seen) || ready_watch >= 251) ready_watch = -1;
     end
 
     // a stalled sender keeps its beat
@@ -1137,6 +1177,7 @@ module cormorant_trm_tb;
     holdoff_end_min = 64'h7fff_ffff_ffff_ffff;
     old_until = 64'h7fff_ffff_ffff_ffff;
     ready_watch = -1;
+    xlat_ready_earliest = 0.0;
     status_loaded = 1'b0;
     counter_floor_clear();
     reset_epoch++;
@@ -1147,9 +1188,11 @@ module cormorant_trm_tb;
     holdoff_end_min = cycle + longint'(ring_cfg.holdoff) * HOLDOFF_UNIT;
     old_until = (ring_cfg.holdoff == 16'd0) ? cycle - 1 : holdoff_end_min - 150;
     core_cfg = ring_cfg;
+    release_cycle = cycle;
     ready_watch = 0;
     ready_seen = '0;
     fab_ready_seen = 1'b0;
+    ready_early = 1'b0;
   endfunction
 
   // register ring
@@ -1353,6 +1396,8 @@ module cormorant_trm_tb;
     for (int i = 0; i < 100; i++) begin
       ring_read(REG_STATUS, value);
       if (value[0]) begin
+        if (ready_watch >= 0 && ready_seen != '1)
+          fail($sformatf("STATUS shows the configuration loaded, xlat_req_ready is still %b", ready_seen));
         counter_floor_clear();
         status_loaded = 1'b1;
         return;
@@ -1442,12 +1487,15 @@ module cormorant_trm_tb;
   endfunction
 
   // first cycle after a core reset: every core port is used at once
+  int first_access_serial;
+
   function automatic void core_first_access();
     int domain;
     host_force = 4;
     domain = random_domain();
     if (xlat_pending[domain].size() == 0) void'(new_request(domain, 64, 0));
     xlat_force_domain = domain;
+    first_access_serial = xlat_pending[domain][0];
   endfunction
 
   task automatic core_reset_pulse(input real length);
@@ -1483,21 +1531,33 @@ module cormorant_trm_tb;
     if (dropped) note("ring read in the first cycle after the ring reset was dropped");
   endtask
 
-  task automatic both_reset_pulse(input real length);
+  // the ring node's request stays low until two ring edges after its release, so no configuration before that
+  function automatic void both_reset_model();
+    core_reset_model();
+    ring_reset_model();
+    xlat_ready_earliest = next_rise($realtime + RING_RESET_NS, phase_ring, CLK_RING_NS) + CLK_RING_NS + core_period;
+  endfunction
+
+  // both resets asserted together, each released after its own minimum
+  task automatic both_release();
     logic [31:0] value;
     bit dropped;
+    #(real'(CORE_RESET_CYCLES) * core_period);
+    core_first_access();
+    core_rst_n = 1'b1;
+    core_release_model();
+    #(RING_RESET_NS - real'(CORE_RESET_CYCLES) * core_period);
+    ring_rst_n = 1'b1;
+    ring_access(RING_READ, {6'd0, REG_ID}, '0, 1'b1, value, dropped);
+    if (dropped) note("ring read in the first cycle after both resets was dropped");
+  endtask
+
+  task automatic both_reset_pulse();
     reset_moment(1'b1);
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    core_reset_model();
-    ring_reset_model();
-    #(length);
-    core_first_access();
-    core_rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    core_release_model();
-    ring_access(RING_READ, {6'd0, REG_ID}, '0, 1'b1, value, dropped);
-    if (dropped) note("ring read in the first cycle after both resets was dropped");
+    both_reset_model();
+    both_release();
   endtask
 
   // both resets from the start state; the core stays in reset for the configuration
@@ -1506,8 +1566,7 @@ module cormorant_trm_tb;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     armed = 1'b1;
-    core_reset_model();
-    ring_reset_model();
+    both_reset_model();
   endtask
 
   task automatic startup(input cfg_t cfg);
@@ -1551,8 +1610,8 @@ module cormorant_trm_tb;
     max_live = 48;
     ring_noise_pct = 30;
     check_order_slots = 1'b0;
+    check_order_reserve = 1'b0;
     stray_permille = 0;
-    lower_address_noise_pct = 0;
   endfunction
 
   function automatic cfg_t base_config();
@@ -1573,7 +1632,7 @@ module cormorant_trm_tb;
         made++;
       end
       if (stray_permille > 0 && !holdoff_possible && chance_permille(stray_permille))
-        void'(add_stray(random_range(0, 1), cycle));
+        void'(add_stray(random_stray_kind(), cycle));
       @(core_tick);
     end
   endtask
@@ -1604,7 +1663,16 @@ module cormorant_trm_tb;
     p.stop = stop;
     p.status = 3'(status);
     p.data_bytes = data_bytes;
+    p.lower_flip = '0;
     return p;
+  endfunction
+
+  // the same completion with a lower address that contradicts its byte count
+  function automatic fabric_piece_t misplaced(input fabric_piece_t p, input logic [6:0] flip);
+    fabric_piece_t bad;
+    bad = p;
+    bad.lower_flip = flip;
+    return bad;
   endfunction
 
   task automatic wait_granted(input int serial, input int limit, input string what);
@@ -1806,6 +1874,8 @@ module cormorant_trm_tb;
     xlat_offer_pct = 100;
     max_live = 128;
     traffic_stop = 1'b0;
+    check_order_reserve = 1'b1;
+    most_ordered_held = 0;
     fork
       traffic(1 << 30);
     join_none
@@ -1818,11 +1888,16 @@ module cormorant_trm_tb;
     rate = 100.0 * real'(host_beats - beats_before) / real'(window);
     round_trip = real'(rtt_sum - rtt_before) / real'((rtt_count - done_before) > 0 ? rtt_count - done_before : 1);
     note($sformatf("ordered: grant to last beat %0.1f cycles on average; %0d slots of 4 beats per round trip allow %0.1f%%",
-                   round_trip, core_cfg.order_slots - 1,
-                   100.0 * real'(4 * (core_cfg.order_slots - 1)) / (round_trip > 1.0 ? round_trip : 1.0)));
+                   round_trip, ordered_slot_bound(core_cfg.order_slots),
+                   100.0 * real'(4 * ordered_slot_bound(core_cfg.order_slots)) / (round_trip > 1.0 ? round_trip : 1.0)));
     $display("FIGURE ordered_rate_pct %0.2f", rate);
     traffic_stop = 1'b1;
     drain(8000);
+    check_order_reserve = 1'b0;
+    note($sformatf("ordered: at most %0d chunks held at a grant", most_ordered_held));
+    if (most_ordered_held < ordered_slot_bound(core_cfg.order_slots) - 2)
+      fail($sformatf("ordered requests never held more than %0d slots, so the slot bound was not reached",
+                     most_ordered_held));
 
     // mixed ordered and unordered traffic with a stalling host
     traffic_stop = 1'b0;
@@ -1875,6 +1950,7 @@ module cormorant_trm_tb;
     int extra[$];
     int first;
     int last;
+    int fill;
     cfg = base_config();
     for (int d = 0; d < 4; d++) cfg.quota[d] = 11'd250;
     for (int d = 4; d < 7; d++) cfg.quota[d] = 11'd8;
@@ -1898,13 +1974,17 @@ module cormorant_trm_tb;
       fail($sformatf("64 requests of one domain granted over %0d cycles",
                      requests[last].granted_cycle - requests[first].granted_cycle + 1));
 
-    // fill the table to 1000 contexts
-    for (int i = 0; i < 186; i++) extra.push_back(new_request(0, 64, 0));
-    for (int d = 1; d < 4; d++) begin
-      for (int i = 0; i < 250; i++) extra.push_back(new_request(d, 64, 4 * random_range(0, 1000)));
+    // fill the table up to 24 free contexts, at most 250 a domain
+    fill = CONTEXTS - 24 - 64;
+    for (int d = 0; d < 4 && fill > 0; d++) begin
+      for (int i = 0; i < ((d == 0) ? 186 : 250) && fill > 0; i++) begin
+        extra.push_back(new_request(d, 64, (d == 0) ? 0 : 4 * random_range(0, 1000)));
+        fill--;
+      end
     end
     foreach (extra[i]) wait_granted(extra[i], 3000, "table fill");
-    if (live_ctx.num() != 1000) fail($sformatf("%0d contexts live after the fill, expected 1000", live_ctx.num()));
+    if (live_ctx.num() != CONTEXTS - 24)
+      fail($sformatf("%0d contexts live after the fill, expected %0d", live_ctx.num(), CONTEXTS - 24));
 
     // back to back with 24 contexts left
     burst.delete();
@@ -1946,7 +2026,6 @@ module cormorant_trm_tb;
     startup(cfg);
     host_ready_pct = 100;
     split_mask = 1 << SPLIT_RCB64;
-    lower_address_noise_pct = 50;
 
     // a final completion must not skip its open slot
     serial = new_request(0, 256, 0);
@@ -2088,7 +2167,6 @@ module cormorant_trm_tb;
     startup(cfg);
 
     // random error, duplicate and stray completions
-    lower_address_noise_pct = 50;
     err_permille = 150;
     err_data_pct = 30;
     dup_permille = 100;
@@ -2117,8 +2195,9 @@ module cormorant_trm_tb;
     wait_done(first, 500, "error after partial data");
     if (requests[first].host_completions != 2)
       fail($sformatf("error after partial data gave %0d host completions", requests[first].host_completions));
+    // 16 and 13 chunks take all 29 slots that ordered requests can hold
     second = new_request(5, 4096, 0);
-    third = new_request(5, 3840, 0);
+    third = new_request(5, 3328, 0);
     wait_granted(second, 300, "ordered slots after an error");
     wait_granted(third, 300, "ordered slots after an error");
     unpark(second);
@@ -2198,9 +2277,38 @@ module cormorant_trm_tb;
     for (int i = 0; i < 3; i++) begin
       void'(add_stray(0, cycle));
       void'(add_stray(1, cycle));
+      if (SET_BITS < 9) void'(add_stray(3, cycle));
     end
     for (int i = 0; i < 2000 && (fabric_extra.size() > 0 || fab_cur != null); i++) @(core_tick);
     if (fabric_extra.size() > 0) fail("stray completions not taken");
+    unpark_all();
+    drain(4000);
+
+    // a lower address that contradicts the byte count misses, and the completion with the right one hits
+    park_domains = 8'h12;
+    first = new_request(1, 256, 12'h40);
+    second = new_request(4, 64, 12'h0c0);
+    third = new_request(1, 128, 12'h3c0);
+    wait_granted(first, 200, "misplaced completions");
+    wait_granted(second, 200, "misplaced completions");
+    wait_granted(third, 200, "misplaced completions");
+    set_plan(first, '{misplaced(piece(PIECE_DATA, 0, 64, 0, 64), 7'h40), piece(PIECE_DATA, 0, 64, 0, 64),
+                      misplaced(piece(PIECE_DATA, 64, 128, 0, 64), 7'h04), piece(PIECE_DATA, 64, 192, 0, 128),
+                      misplaced(piece(PIECE_ERROR, 192, 192, 3, 0), 7'h10), piece(PIECE_DATA, 192, 256, 0, 64)});
+    set_plan(second, '{misplaced(piece(PIECE_DATA, 0, 64, 0, 64), 7'h3f), piece(PIECE_DATA, 0, 64, 0, 64)});
+    set_plan(third, '{misplaced(piece(PIECE_ERROR, 0, 0, 1, 0), 7'h20), piece(PIECE_DATA, 0, 64, 0, 64),
+                      piece(PIECE_DATA, 64, 128, 0, 64)});
+    script_all(first);
+    script_all(second);
+    script_all(third);
+    wait_done(first, 800, "misplaced completions");
+    wait_done(second, 800, "misplaced completions");
+    wait_done(third, 800, "misplaced completions");
+    if (requests[first].host_completions != 2 || requests[second].host_completions != 1 ||
+        requests[third].host_completions != 2)
+      fail($sformatf("requests around misplaced completions sent as %0d, %0d and %0d completions, expected 2, 1 and 2",
+                     requests[first].host_completions, requests[second].host_completions,
+                     requests[third].host_completions));
     unpark_all();
     finish_test();
   endtask
@@ -2376,11 +2484,35 @@ module cormorant_trm_tb;
     fail($sformatf("%s: hold-off did not end", what));
   endtask
 
+  // HOLDOFF written during a hold-off: the earliest end is the new length or the write itself, and the latest
+  // adds the configuration load or the 20 ring cycles that the write may take
+  longint grants_before;
+
+  task automatic holdoff_write(input logic [15:0] value, output longint latest);
+    longint length;
+    length = longint'(value) * HOLDOFF_UNIT;
+    holdoff_end_min = (release_cycle + length > cycle) ? release_cycle + length : cycle;
+    if (old_until > holdoff_end_min - 150) old_until = holdoff_end_min - 150;
+    grants_before = grants_total;
+    ring_write(REG_HOLDOFF, {16'd0, value});
+    latest = cycle + longint'($ceil(20.0 * CLK_RING_NS / core_period));
+    if (release_cycle + 250 + length > latest) latest = release_cycle + 250 + length;
+  endtask
+
+  task automatic wait_holdoff_grant(input longint latest, input string what);
+    while (grants_total == grants_before && cycle <= latest + 8) @(core_tick);
+    if (grants_total == grants_before)
+      fail($sformatf("%s: no grant %0d cycles after the latest end of the hold-off", what, cycle - latest));
+    else
+      note($sformatf("%s: first grant %0d cycles after the core reset", what, cycle - release_cycle));
+  endtask
+
   task automatic test_resets();
     cfg_t cfg;
     logic [31:0] value;
     bit dropped;
     int serial;
+    longint latest;
     cfg = base_config();
     cfg.holdoff = 16'd1;
     cfg.order_en = 8'h0c;
@@ -2388,18 +2520,12 @@ module cormorant_trm_tb;
     host_ready_pct = 100;
     ring_noise_pct = 0;
 
-    // both resets at their minimum length from the start state; the hold-off keeps its default
+    // both resets at their minimum lengths from the start state; the hold-off keeps its default
     power_up();
-    #(BOTH_RESET_NS);
-    core_first_access();
-    serial = xlat_pending[xlat_force_domain][0];
     void'(add_stray(2, 0));
     fabric_extra[0].outcome = EXPECT_HOLDOFF;
-    core_rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    core_release_model();
-    ring_access(RING_READ, {6'd0, REG_ID}, '0, 1'b1, value, dropped);
-    if (dropped) note("ring read in the first cycle after both resets was dropped");
+    both_release();
+    serial = first_access_serial;
     expect_register(REG_ID, ID_VALUE);
     watch_holdoff("power-up");
     expect_register(REG_HOLDOFF, {16'd0, HOLDOFF_DEFAULT});
@@ -2412,7 +2538,7 @@ module cormorant_trm_tb;
 
     // configure with the core held in reset: hold-off of 1024 cycles
     core_reset_with_config(cfg);
-    serial = xlat_pending[xlat_force_domain][0];
+    serial = first_access_serial;
     watch_holdoff("core reset");
     wait_holdoff_end("core reset");
     wait_granted(serial, 2000, "first request after the hold-off");
@@ -2471,17 +2597,43 @@ module cormorant_trm_tb;
       traffic(1 << 30);
     join_none
     wait_cycles(300);
-    both_reset_pulse(BOTH_RESET_NS);
+    both_reset_pulse();
     watch_holdoff("both resets");
     wait_cycles(1000);
     traffic_stop = 1'b1;
     wait_fabric_quiet(test_name);
     check_counters();
 
-    // a write to HOLDOFF leaves the running hold-off as it is
-    ring_write(REG_HOLDOFF, 32'd1);
+    // a value at or below the units already counted ends the running hold-off at once
+    fab_req_ready_pct = 100;
+    while (cycle < release_cycle + 250 + HOLDOFF_UNIT + 50) @(core_tick);
+    void'(new_request(random_domain(), 64, 0));
+    holdoff_write(16'd1, latest);
+    wait_holdoff_grant(latest, "hold-off shortened below its count");
+    wait_holdoff_end("hold-off shortened below its count");
+    drain(4000);
+
+    // a hold-off of two units lengthened to four, then shortened to three before it gets there
+    cfg = base_config();
+    cfg.holdoff = 16'd2;
+    write_config(cfg);
+    core_reset_pulse(real'(CORE_RESET_CYCLES) * core_period);
+    watch_holdoff("hold-off rewritten");
+    holdoff_write(16'd4, latest);
+    while (cycle < release_cycle + 250 + 2 * HOLDOFF_UNIT + 100) @(core_tick);
+    void'(new_request(random_domain(), 64, 0));
+    holdoff_write(16'd3, latest);
+    wait_holdoff_grant(latest, "hold-off lengthened, then shortened");
+    wait_holdoff_end("hold-off lengthened, then shortened");
+
+    // a hold-off that has ended does not start again
+    ring_write(REG_HOLDOFF, 32'd40);
     wait_ring_cycles(25);
-    wait_cycles(1500);
+    ring_read(REG_STATUS, value);
+    if (value[1]) fail("a write to HOLDOFF after the hold-off started it again");
+    serial = new_request(random_domain(), 64, 0);
+    wait_granted(serial, 100, "after a HOLDOFF write that follows the hold-off");
+    drain(4000);
 
     // a core reset with the short hold-off written, and traffic completes again
     cfg = base_config();
@@ -2504,6 +2656,7 @@ module cormorant_trm_tb;
     next_serial = 0;
     xlat_offer = -1;
     xlat_force_domain = -1;
+    first_access_serial = -1;
     host_serial = -1;
     host_force = 0;
     host_run = 0;
@@ -2515,7 +2668,9 @@ module cormorant_trm_tb;
     ready_watch = -1;
     ready_seen = '0;
     fab_ready_seen = 1'b0;
-    ready_late = 1'b0;
+    ready_early = 1'b0;
+    xlat_ready_earliest = 0.0;
+    release_cycle = 0;
     relaxed_until = -1;
     tight_latched = 1'b0;
     slots_total = 0;

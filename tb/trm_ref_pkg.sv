@@ -243,10 +243,9 @@ package trm_ref_pkg;
     return outstanding < quota;
   endfunction
 
-  // slot reservation of an ordered grant: free, ordered and previous-cycle counts as the allocator sees them
-  function automatic bit ordered_grant_ok(input int chunks, input int previous, input int free_slots,
-                                          input int ordered_slots, input int limit);
-    return chunks + previous + 1 <= free_slots && ordered_slots + previous + chunks <= limit;
+  // most chunks that ordered requests can hold at once: chunks + P + 1 <= F keeps one of the slots back
+  function automatic int ordered_slot_bound(input logic [5:0] order_slots);
+    return (int'(order_slots) < SLOT_COUNT - 1) ? int'(order_slots) : SLOT_COUNT - 1;
   endfunction
 
   function automatic longint holdoff_cycles(input logic [15:0] holdoff);
@@ -408,6 +407,7 @@ package trm_ref_pkg;
     int stop;
     logic [2:0] status;
     int data_bytes;
+    logic [6:0] lower_flip;
   } fabric_piece_t;
 
   class trm_fabric_job;
@@ -492,6 +492,7 @@ package trm_ref_pkg;
     int host_beats;
     int host_beat;
     bit host_error;
+    bit host_open;
     int host_completions;
 
     function new(input int number, input int request_domain, input logic [REQ_HDR_BITS-1:0] request_hdr);
@@ -525,6 +526,7 @@ package trm_ref_pkg;
       host_beats = 0;
       host_beat = 0;
       host_error = 1'b0;
+      host_open = 1'b0;
       host_completions = 0;
     endfunction
 
@@ -563,6 +565,13 @@ package trm_ref_pkg;
       return chunk_index(address, cursor);
     endfunction
 
+    // a chunk whose completion has started at the host has had its last row read, or soon will
+    function int started_chunks();
+      if (done) return chunks();
+      if (host_open && !host_error && host_stop > host_start) return chunk_index(address, host_stop - 1) + 1;
+      return delivered_chunks();
+    endfunction
+
     // slots that this request may hold or have reserved, counted generously
     function int slot_use();
       if (done || lost) return 0;
@@ -594,6 +603,7 @@ package trm_ref_pkg;
       int count;
       int merged;
       host_beat = 0;
+      host_open = 1'b1;
       host_start = cursor;
       host_error = (seen[CPL_STATUS_LSB +: 3] != 3'd0);
       count = host_error ? 0 : cpl_bytes(seen);
@@ -650,6 +660,7 @@ package trm_ref_pkg;
 
     // last beat taken: returns 1 when the request is complete at the host
     function bit host_finish();
+      host_open = 1'b0;
       host_completions++;
       if (host_error) begin
         done = 1'b1;
