@@ -83,8 +83,10 @@ module trm_ring_node (
         default: begin
         end
       endcase
-      if (quota_hit) begin
-        quotas[quota_domain*COUNT_BITS +: COUNT_BITS] = clamp_quota(ring_in_data[COUNT_BITS-1:0]);
+      for (int domain = 0; domain < DOMAINS; domain++) begin
+        if (quota_hit && quota_domain == 3'(domain)) begin
+          quotas[domain*COUNT_BITS +: COUNT_BITS] = clamp_quota(ring_in_data[COUNT_BITS-1:0]);
+        end
       end
     end
     regs_next.quota = quotas;
@@ -118,8 +120,10 @@ module trm_ring_node (
       default: begin
       end
     endcase
-    if (quota_hit) begin
-      read_data = {21'd0, quotas[quota_domain*COUNT_BITS +: COUNT_BITS]};
+    for (int domain = 0; domain < DOMAINS; domain++) begin
+      if (quota_hit && quota_domain == 3'(domain)) begin
+        read_data = {21'd0, quotas[domain*COUNT_BITS +: COUNT_BITS]};
+      end
     end
   end
 
