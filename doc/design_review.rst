@@ -53,7 +53,7 @@ The last column names the test or run that covers the row, not its result.
        index bits, and a repeated key reuses the registered entry.
      - ``test=workload``
    * - DR-5
-     - The 32 slots carry at most 8 KiB of ordered traffic per round trip,
+     - The plan's 32 slots carry at most 8 KiB of ordered traffic per round trip,
        12.8% of full rate at 1 us, against a plan that claimed full rate.
      - serious
      - The bound is stated, the full-rate target applies to unordered traffic
@@ -126,7 +126,7 @@ The last column names the test or run that covers the row, not its result.
        completion passes, and at reset.
      - ``test=backtoback``
    * - DR-15
-     - With all 32 slots in use, an unordered piece of a later chunk leaves
+     - With all coalescing slots in use, an unordered piece of a later chunk leaves
        unmerged ahead of its request's earlier chunk, which still waits for the
        host port.
      - serious

@@ -85,9 +85,10 @@ comes nearest 50,000 cells.
      - 11 bits
      - holds 0 to 1024
    * - Coalescing slots
-     - 32
-     - 32
-     - fixed, 256 bytes each, 8 KiB in 128 rows of 512 bits
+     - 30
+     - 30
+     - fixed, 256 bytes each, in 120 of the 128 rows of 512 bits; the other
+       8 rows hold the bypass ring
    * - Slot macros
      - 8
      - 8
@@ -127,12 +128,18 @@ covers 512 ns in fast mode.
 
 Ordered traffic is bounded by its slot reservations. Every chunk of an ordered
 request holds one 256-byte slot from its grant until that chunk leaves, so the
-32 slots carry at most 32 chunks, 8 KiB, per round trip. The grant condition
-keeps one slot for unordered traffic, so at most 31 chunks (7.75 KiB) are
+30 slots carry at most 30 chunks, 7.5 KiB, per round trip. The grant condition
+keeps one slot for unordered traffic, so at most 29 chunks (7.25 KiB) are
 reserved at once, and ``ORDER_SLOTS`` can lower this further. At a 1 us round
 trip in fast mode this is about 12% of full rate. The full-rate target
 therefore applies to unordered traffic, and ordered throughput is measured and
 reported on its own.
+
+The eight slot macros hold 32 slots of four rows. Slots 30 and 31 (rows 120 to
+127) serve as an 8-row bypass ring, so every beat that reaches the host is read
+from the slot macros and the only 512-bit registers are the port registers and
+pipeline stages 0 to 3. A flip-flop bypass buffer in their place would cost
+about 4,000 flip-flops and a 512-bit 8:1 multiplexer.
 
 Outline
 -------
@@ -1175,7 +1182,7 @@ Targets
    * - Unordered completion rate
      - one beat per cycle (``cpl_rate_pct`` at least 99)
    * - Ordered throughput
-     - reported on its own, bounded by 8 KiB per round trip
+     - reported on its own, bounded by 7.5 KiB per round trip
    * - Shortest mux output pulse
      - 500 ps
 
