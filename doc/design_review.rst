@@ -79,7 +79,7 @@ The last column names the test or run that covers the row, not its result.
      - With a single ready, a request at quota 0, or a 17-chunk ordered read
        under a slot limit of 16, blocks every domain.
      - serious
-     - A ready and a holding register per domain, with one shared spare.
+     - A ready and two holding registers per domain; the pick considers only domains that can be granted.
        Quotas are clamped to at least 1 and ``ORDER_SLOTS`` to 17 to 32.
      - ``test=limits``
    * - DR-9

@@ -324,12 +324,11 @@ for a domain whose ready bit is high in that cycle (``xlat_req_ready
 taken, the sender may change the domain from one cycle to the next. An offer
 for a domain whose ready bit is low breaks the protocol and is ignored.
 
-Each domain has one holding register, and one spare register is shared by all
-domains. ``xlat_req_ready[d]`` is high when the configuration is loaded and,
-after the current edge, either domain *d*'s register or the spare will be
-empty. A domain that is granted in every cycle therefore keeps its ready high
-and can transfer a request in every cycle. While another domain holds the
-spare, a domain can transfer at most every second cycle.
+Each domain has two holding registers. ``xlat_req_ready[d]`` is high when the
+configuration is loaded and, after the current edge, one of domain *d*'s
+registers will be empty. A domain that is granted in every cycle therefore
+keeps its ready high and can transfer a request in every cycle, whatever the
+other domains do.
 
 A fabric request is one beat. A completion on either completion port is one or
 more beats, from the beat with ``sop`` to the beat with ``eop``, and a
@@ -738,8 +737,7 @@ resource, or states that their order is free.
        is granted in the cycle after its release at the earliest.
    * - Requests of one domain offered in consecutive cycles
      - Both are taken while the domain's ready stays high, which it does while
-       the domain is granted in every cycle and no other domain holds the
-       spare. The domain is granted in consecutive cycles while it is
+       the domain is granted in every cycle. The domain is granted in consecutive cycles while it is
        eligible.
    * - A release and a grant of the same context
      - Cannot meet. A context is never granted in the cycle of its release.

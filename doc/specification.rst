@@ -182,7 +182,7 @@ only through their wrappers.
    * - ``trm_slot_sram``
      - wrapper of ``fakeregfile_128x64``, both clocks on the core clock
    * - ``trm_req_ingress``
-     - per-domain holding registers, shared spare, readies, header fields
+     - two holding registers per domain, readies, header fields
    * - ``trm_tag_alloc``
      - quotas and grant, busy bit per context, free-context search, tags
    * - ``trm_ctx_table``
@@ -215,22 +215,22 @@ Tag allocation
 Holding registers
 -----------------
 
-Each domain has its own holding register, and one spare register is shared by
-all domains. A request is taken into its domain's register when that is empty,
-and into the spare otherwise. ``xlat_req_ready[d]`` is a register. It is high
-when the configuration is loaded and, after the current clock edge, either
-domain *d*'s register or the spare will be empty. Requests of one domain are
-granted in the order they were accepted.
+Each domain has two holding registers of its own, used in turn.
+``xlat_req_ready[d]`` is a register. It is high when the configuration is
+loaded and at least one of domain *d*'s two registers will be empty after the
+current clock edge. Requests of one domain are granted in the order they were
+accepted.
 
-A domain whose head is granted in every cycle takes its next request through
-the spare in every cycle, so one domain is granted on consecutive cycles. With
-a registered ready and no spare, the ready could only rise in the cycle after a
-grant, and a domain would be granted at most every second cycle.
+A domain whose head is granted in every cycle takes its next request into the
+other register in every cycle, so one domain is granted on consecutive cycles.
+With a registered ready and one register, the ready could only rise in the cycle
+after a grant, and a domain would be granted at most every second cycle (fault
+F4 of the pipeline model).
 
-A domain at its quota, or waiting for slots or a queue entry, holds at most its
-own register and the spare, and lowers only its own ready. The other domains
-keep their own registers and are still granted, each at most every second cycle
-while the spare is taken.
+A domain at its quota, or waiting for slots or a queue entry, fills only its
+own two registers and lowers only its own ready. The round-robin pick considers
+only domains that can be granted in the current cycle, so a blocked domain
+never costs another domain a grant cycle.
 
 Grant loop
 ----------
@@ -419,7 +419,7 @@ Request pipeline
      - Work
    * - R0
      - T
-     - request accepted into its domain's holding register or the spare
+     - request accepted into one of its domain's holding registers
    * - R1
      - T+1
      - round-robin pick, eligibility, count update, context and tag
