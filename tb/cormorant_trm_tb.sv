@@ -346,6 +346,7 @@ module cormorant_trm_tb;
   longint fab_starved;
   longint latency_start[int];
   longint latency_seen[int];
+  longint last_host_beat;
   longint rtt_sum;
   longint rtt_count;
 
@@ -719,7 +720,7 @@ module cormorant_trm_tb;
     r = requests[job.serial];
     if (r.lost) begin
       outcome = EXPECT_HOLDOFF;
-    end else if (piece.kind == PIECE_DUPLICATE || piece.lower_flip != '0) begin
+    end else if (piece.kind == PIECE_DUPLICATE) begin
       outcome = EXPECT_UNEXPECTED;
     end else begin
       outcome = EXPECT_HIT;
@@ -988,6 +989,7 @@ module cormorant_trm_tb;
       return;
     end
     host_beats++;
+    last_host_beat = cycle;
     if (host_serial < 0) begin
       if (host_cpl_eop) host_serial = -1;
       return;
@@ -1859,6 +1861,18 @@ module cormorant_trm_tb;
     foreach (requests_in_order[i]) wait_granted(requests_in_order[i], 200, "reverse order");
     for (int i = 2; i >= 0; i--) script_all(requests_in_order[i]);
     foreach (requests_in_order[i]) wait_done(requests_in_order[i], 2000, "reverse order");
+
+    // the later requests of two ordered domains fill 26 slots while both heads wait
+    split_mask = 1 << SPLIT_RCB64;
+    requests_in_order.delete();
+    requests_in_order.push_back(new_request(2, 256, 0));
+    requests_in_order.push_back(new_request(3, 256, 12'h40));
+    requests_in_order.push_back(new_request(2, 2048, 0));
+    requests_in_order.push_back(new_request(3, 2048, 0));
+    requests_in_order.push_back(new_request(2, 2048, 12'h80));
+    foreach (requests_in_order[i]) wait_granted(requests_in_order[i], 200, "two waiting heads");
+    for (int i = 4; i >= 0; i--) script_all(requests_in_order[i]);
+    foreach (requests_in_order[i]) wait_done(requests_in_order[i], 2000, "two waiting heads");
     park_domains = 0;
     drain(4000);
 
@@ -1910,12 +1924,17 @@ module cormorant_trm_tb;
   endtask
 
   task automatic test_latency();
+    cfg_t cfg;
     int shapes_bytes[8];
     int shapes_offset[8];
     int serial;
     int latency;
     int worst;
-    startup(base_config());
+    longint beats_before;
+    longint beats;
+    cfg = base_config();
+    cfg.order_en = 8'haa;
+    startup(cfg);
     ring_noise_pct = 0;
     host_ready_pct = 100;
     fab_req_ready_pct = 100;
@@ -1925,17 +1944,24 @@ module cormorant_trm_tb;
     shapes_bytes = '{64, 256, 4, 128, 4096, 300, 32, 192};
     shapes_offset = '{0, 0, 12'h40, 12'h20, 0, 12'h100, 12'he0, 12'h40};
     worst = 0;
+    // odd domains are ordered, and each request is alone at the head of its queue
     for (int i = 0; i < 24; i++) begin
+      beats_before = host_beats;
       serial = new_request(random_range(0, DOMAINS - 1), shapes_bytes[i % 8], shapes_offset[i % 8]);
       wait_done(serial, 2000, "latency");
       if (!latency_start.exists(serial) || !latency_seen.exists(serial)) begin
         fail($sformatf("latency of request %0d not measured", serial));
       end else begin
         latency = int'(latency_seen[serial] - latency_start[serial]);
-        note($sformatf("request %0d, %0d bytes at %h: header in to out %0d cycles", serial, shapes_bytes[i % 8],
-                       shapes_offset[i % 8], latency));
+        beats = host_beats - beats_before;
+        note($sformatf("request %0d, %0d bytes at %h, ordered %0b: header in to out %0d cycles, %0d beats in %0d cycles",
+                       serial, shapes_bytes[i % 8], shapes_offset[i % 8], requests[serial].ordered, latency, beats,
+                       last_host_beat - latency_seen[serial] + 1));
         if (latency > worst) worst = latency;
         if (latency > 8) fail($sformatf("completion latency %0d cycles, limit 8", latency));
+        if (last_host_beat - latency_seen[serial] + 1 != beats)
+          fail($sformatf("request %0d: %0d host beats spread over %0d cycles", serial, beats,
+                         last_host_beat - latency_seen[serial] + 1));
       end
       wait_cycles(12);
     end
@@ -1961,6 +1987,21 @@ module cormorant_trm_tb;
     host_ready_pct = 100;
     xlat_offer_pct = 100;
     split_mask = 1 << SPLIT_WHOLE;
+
+    // a core reset in the middle of a burst, after which the search must find every context again
+    for (int i = 0; i < 48; i++) burst.push_back(new_request(1, 64, 0));
+    while (grants_total < 20) @(core_tick);
+    core_reset_pulse(real'(CORE_RESET_CYCLES) * core_period);
+    foreach (burst[i]) begin
+      if (!requests[burst[i]].lost) begin
+        wait_granted(burst[i], 1000, "burst after a core reset");
+        unpark(burst[i]);
+      end
+    end
+    foreach (burst[i]) begin
+      if (!requests[burst[i]].lost) wait_done(burst[i], 1000, "burst after a core reset");
+    end
+    burst.delete();
 
     // from an empty table
     for (int i = 0; i < 64; i++) burst.push_back(new_request(0, 64, 0));
@@ -2284,7 +2325,7 @@ module cormorant_trm_tb;
     unpark_all();
     drain(4000);
 
-    // a lower address that contradicts the byte count misses, and the completion with the right one hits
+    // the lower address is not used: completions whose field contradicts their byte count are placed by the count
     park_domains = 8'h12;
     first = new_request(1, 256, 12'h40);
     second = new_request(4, 64, 12'h0c0);
@@ -2292,12 +2333,11 @@ module cormorant_trm_tb;
     wait_granted(first, 200, "misplaced completions");
     wait_granted(second, 200, "misplaced completions");
     wait_granted(third, 200, "misplaced completions");
-    set_plan(first, '{misplaced(piece(PIECE_DATA, 0, 64, 0, 64), 7'h40), piece(PIECE_DATA, 0, 64, 0, 64),
-                      misplaced(piece(PIECE_DATA, 64, 128, 0, 64), 7'h04), piece(PIECE_DATA, 64, 192, 0, 128),
-                      misplaced(piece(PIECE_ERROR, 192, 192, 3, 0), 7'h10), piece(PIECE_DATA, 192, 256, 0, 64)});
-    set_plan(second, '{misplaced(piece(PIECE_DATA, 0, 64, 0, 64), 7'h3f), piece(PIECE_DATA, 0, 64, 0, 64)});
-    set_plan(third, '{misplaced(piece(PIECE_ERROR, 0, 0, 1, 0), 7'h20), piece(PIECE_DATA, 0, 64, 0, 64),
-                      piece(PIECE_DATA, 64, 128, 0, 64)});
+    set_plan(first, '{misplaced(piece(PIECE_DATA, 0, 64, 0, 64), 7'h40),
+                      misplaced(piece(PIECE_DATA, 64, 192, 0, 128), 7'h04),
+                      misplaced(piece(PIECE_DATA, 192, 256, 0, 64), 7'h10)});
+    set_plan(second, '{misplaced(piece(PIECE_DATA, 0, 64, 0, 64), 7'h3f)});
+    set_plan(third, '{piece(PIECE_DATA, 0, 64, 0, 64), misplaced(piece(PIECE_ERROR, 64, 64, 1, 0), 7'h20)});
     script_all(first);
     script_all(second);
     script_all(third);
@@ -2306,7 +2346,7 @@ module cormorant_trm_tb;
     wait_done(third, 800, "misplaced completions");
     if (requests[first].host_completions != 2 || requests[second].host_completions != 1 ||
         requests[third].host_completions != 2)
-      fail($sformatf("requests around misplaced completions sent as %0d, %0d and %0d completions, expected 2, 1 and 2",
+      fail($sformatf("requests with misplaced completions sent as %0d, %0d and %0d completions, expected 2, 1 and 2",
                      requests[first].host_completions, requests[second].host_completions,
                      requests[third].host_completions));
     unpark_all();
@@ -2345,6 +2385,12 @@ module cormorant_trm_tb;
     expect_register(REG_QUOTA0 + 8'd16, 32'd1024);
     ring_write(REG_QUOTA0 + 8'd20, 32'h400);
     expect_register(REG_QUOTA0 + 8'd20, 32'd1024);
+    for (int d = 0; d < DOMAINS; d++) begin
+      ring_write(REG_QUOTA0 + 8'(4 * d), 32'd0);
+      ring_write(REG_QUOTA0 + 8'(4 * d), 32'h7fb);
+      ring_write(REG_QUOTA0 + 8'(4 * d), 32'd1023);
+      ring_write(REG_QUOTA0 + 8'(4 * d), 32'd2);
+    end
     ring_write(REG_ORDER_SLOTS, 32'd16);
     expect_register(REG_ORDER_SLOTS, 32'd17);
     ring_write(REG_ORDER_SLOTS, 32'd0);
@@ -2529,7 +2575,11 @@ module cormorant_trm_tb;
     expect_register(REG_ID, ID_VALUE);
     watch_holdoff("power-up");
     expect_register(REG_HOLDOFF, {16'd0, HOLDOFF_DEFAULT});
-    expect_register(REG_QUOTA0 + 8'd28, {21'd0, QUOTA_DEFAULT});
+    expect_register(REG_BRIDGE, 32'd0);
+    expect_register(REG_FUNC_MAP, 32'h00fa_c688);
+    expect_register(REG_ORDER_EN, 32'd0);
+    expect_register(REG_ORDER_SLOTS, {26'd0, ORDER_SLOTS_DEFAULT});
+    for (int d = 0; d < DOMAINS; d++) expect_register(REG_QUOTA0 + 8'(4 * d), {21'd0, QUOTA_DEFAULT});
     wait_cycles(300);
     if (requests[serial].accepted_cycle == 0) fail("request offered in the first cycle after reset never taken");
     if (requests[serial].granted) fail("request granted in the default hold-off");
@@ -2703,6 +2753,7 @@ module cormorant_trm_tb;
     fab_starved = 0;
     rtt_sum = 0;
     rtt_count = 0;
+    last_host_beat = 0;
     holdoff_possible = 1'b1;
     holdoff_end_min = 0;
     old_until = -1;
