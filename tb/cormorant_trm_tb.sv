@@ -1861,18 +1861,6 @@ module cormorant_trm_tb;
     foreach (requests_in_order[i]) wait_granted(requests_in_order[i], 200, "reverse order");
     for (int i = 2; i >= 0; i--) script_all(requests_in_order[i]);
     foreach (requests_in_order[i]) wait_done(requests_in_order[i], 2000, "reverse order");
-
-    // the later requests of two ordered domains fill 26 slots while both heads wait
-    split_mask = 1 << SPLIT_RCB64;
-    requests_in_order.delete();
-    requests_in_order.push_back(new_request(2, 256, 0));
-    requests_in_order.push_back(new_request(3, 256, 12'h40));
-    requests_in_order.push_back(new_request(2, 2048, 0));
-    requests_in_order.push_back(new_request(3, 2048, 0));
-    requests_in_order.push_back(new_request(2, 2048, 12'h80));
-    foreach (requests_in_order[i]) wait_granted(requests_in_order[i], 200, "two waiting heads");
-    for (int i = 4; i >= 0; i--) script_all(requests_in_order[i]);
-    foreach (requests_in_order[i]) wait_done(requests_in_order[i], 2000, "two waiting heads");
     park_domains = 0;
     drain(4000);
 
@@ -2081,6 +2069,19 @@ module cormorant_trm_tb;
     wait_done(serial, 1000, "unaligned 512 bytes");
     if (requests[serial].host_completions != 3)
       fail($sformatf("unaligned 512-byte read sent as %0d completions", requests[serial].host_completions));
+
+    // the later requests of two ordered domains fill 26 slots while both heads wait
+    park_domains = 8'ha0;
+    group.delete();
+    group.push_back(new_request(5, 256, 0));
+    group.push_back(new_request(7, 256, 12'h40));
+    group.push_back(new_request(5, 2048, 0));
+    group.push_back(new_request(7, 2048, 0));
+    group.push_back(new_request(5, 2048, 12'h80));
+    foreach (group[i]) wait_granted(group[i], 200, "two waiting heads");
+    for (int i = 4; i >= 0; i--) script_all(group[i]);
+    foreach (group[i]) wait_done(group[i], 2000, "two waiting heads");
+    park_domains = 0;
 
     // every split against every alignment and mode
     kinds = '{SPLIT_RCB64, SPLIT_RCB128, SPLIT_FIXED64, SPLIT_FIXED128, SPLIT_CHUNK, SPLIT_LARGE, SPLIT_RANDOM,
