@@ -39,3 +39,13 @@ macros and taps.
      - not run
      - 48,015
      - 8,626
+   * - CI flow at ``36e2987`` (RTL after the request-side and slot fixes)
+     - ``36e2987``
+     - detailed placement
+     - -63.0
+     - -3,293
+     - -10.5
+     - not run
+     - not run
+     - 49,897
+     - 9,113
