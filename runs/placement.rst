@@ -31,10 +31,36 @@ From ``3_place_summary.txt``::
      - -3,293
 
 The cells grew by the second holding register of every domain (about 2,000
-cells), and setup got worse. The request side's own estimate puts the grant
-loop with the exact ordered slot check at about 890 ps of arrival in RVT, and
-the completion side's estimate names the grant input into slot state, the slot
-header read into the host header and the ordered release check. The worst paths
-of this run were not read, because the committed placement report prints only
-the summary; the placement goal of -50 ps is missed by 13 ps. The next step is
-to read those paths and to map the grant loop in LVT, as the plan intends.
+cells), and setup got worse. The worst paths of this run were not read,
+because the committed placement report prints only the summary; the placement
+goal of -50 ps is missed by 13 ps.
+
+A second placement, of the RTL before the ring node fix of ``36e2987`` and
+with flow scripts that also buffer the ``rate_sel`` and ``scan_mode`` lines
+(not yet committed), gave setup WNS -46.2 ps and TNS -2,356 ps at the slow
+corner, hold WNS -10.3 ps at the fast corner, and no overflow. Its worst setup
+paths start at ``xlat_req_hdr`` (40% input budget) and end at
+``u_req_ingress.entry_chunks``: the chunk count is computed from the raw header
+before any register, about 580 ps of logic. The fix is in the RTL: register the
+header first and compute the chunk count one stage later, or simplify the sum.
+The hold misses are at the slot macros' ``wdata_in`` pins (50 ps of hold),
+expected before the clock tree and hold repair.
+
+Routing demand over tracks from the global route's guides, in a 40 um window
+around the inside corner against the whole L, in that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - corner
+     - whole L
+   * - M2
+     - 49%
+     - 30%
+   * - M3
+     - 39%
+     - 28%
+   * - M4
+     - 18%
+     - 12%
