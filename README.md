@@ -57,6 +57,8 @@ macros in the southwest and the two queue macros in the south arm).
   one found-select bit in `trm_slot_ctl`.
 - Grant rate at 512 contexts with a lookup in every cycle is about 82% of cycles, because two banks
   serve both inserts and lookups. Completions are not slowed by it (the workload run gives 100%).
+- Placed setup misses by 13 to 63 ps at the slow corner. The worst paths run from `xlat_req_hdr` into the
+  chunk count of `trm_req_ingress`, computed before any register (`runs/placement.rst`).
 - The grant loop with the exact ordered slot check estimates about 890 ps in RVT before placement; the
   plan's LVT for that loop is not applied yet.
 - Model checking (`make model`) runs outside CI; what the two models leave out is listed in the
