@@ -50,4 +50,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Repair leaves the nets of inputs held by case analysis alone, so each mux select gets a chain of
+# buffers from its pin toward the core clock pins, where the muxes sit, one every 50 um. They are
+# fixed along that line once the taps are in.
+set target [[lindex [[$block findBTerm clk_a] getBPins] 0] getBBox]
+foreach port {rate_sel scan_mode} {
+  set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set distance [to_microns [expr {abs([$pin xMin] - [$target xMin]) + abs([$pin yMin] - [$target yMin])}]]
+  set net $port
+  for {set index 0} {$index < max(1, int(ceil($distance / 50.0)))} {incr index} {
+    set buffer [insert_buffer -net $net -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name ${port}_buffer]
+    set net [[[$block findInst [get_name $buffer]] findITerm Y] getNet]
+    set net [$net getName]
+  }
+}
+
 scan_swap

@@ -24,7 +24,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grids: M5 straps across each macro meet its M4 supply pins
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -halo {1.08 1.08 1.08 1.08} -default
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.1
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08}

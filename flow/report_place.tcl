@@ -69,7 +69,11 @@ foreach corner {slow fast} {
 }
 close $report
 
-report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -format end -digits 1 \
+  >> $::env(REPORTS_DIR)/3_place_summary.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -format end -digits 1 \
+  >> $::env(REPORTS_DIR)/3_place_summary.txt
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/3_place_worst.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 
