@@ -37,7 +37,7 @@ goal of -50 ps is missed by 13 ps.
 
 A second placement, of the RTL before the ring node fix of ``36e2987`` and
 with flow scripts that also buffer the ``rate_sel`` and ``scan_mode`` lines
-(not yet committed), gave setup WNS -46.2 ps and TNS -2,356 ps at the slow
+(committed in ``1eaec84``), gave setup WNS -46.2 ps and TNS -2,356 ps at the slow
 corner, hold WNS -10.3 ps at the fast corner, and no overflow. Its worst setup
 paths start at ``xlat_req_hdr`` (40% input budget) and end at
 ``u_req_ingress.entry_chunks``: the chunk count is computed from the raw header
