@@ -55,9 +55,12 @@ module trm_req_ingress
 
   // the chunk count is formed on the input path, so that the grant loop reads
   // it from a register. It is the whole 64-dword blocks of the length plus 0, 1
-  // or 2 from the remainder and the dword offset in the chunk. The remainder
-  // test is the carry of offset + remainder + 63, which needs no sum bits, and
-  // the three counts it selects from come from the length alone.
+  // or 2 from the remainder and the dword offset in the chunk. A length of 0
+  // stands for 1024 dwords, 16 whole blocks. The remainder test is the carry
+  // of offset + remainder + 63, taken from the carry-save form of that sum by a
+  // prefix tree of depth three, and the three counts it selects from come from
+  // the length alone, in parallel with it, so the input path is a few gates
+  // and one select deep.
   logic [5:0] arrival_offset;
   logic [9:0] arrival_length;
   logic [5:0] arrival_low;
@@ -65,6 +68,8 @@ module trm_req_ingress
   logic arrival_past;
   logic arrival_over;
   logic [CHUNK_BITS-1:0] arrival_whole;
+  logic [CHUNK_BITS-1:0] arrival_whole_1;
+  logic [CHUNK_BITS-1:0] arrival_whole_2;
   logic [CHUNK_BITS-1:0] arrival_chunks;
 
   assign arrival_offset = xlat_req_hdr[REQ_ADDR_LSB +: 6];
@@ -76,23 +81,39 @@ module trm_req_ingress
   always_comb begin
     logic [6:0] sum;
     logic [6:0] carry;
+    logic [6:0] g;
+    logic [6:0] p;
+    logic [3:0] g2;
+    logic [3:0] p2;
+    logic [1:0] g4;
+    logic [1:0] p4;
+    // offset + low + 63 in carry-save form: sum bit ~(a ^ b), carry bit a | b
     sum = {1'b0, ~(arrival_offset ^ arrival_low)};
     carry = {arrival_offset | arrival_low, 1'b0};
-    arrival_over = 1'b0;
-    for (int i = 0; i < 7; i++) begin
-      arrival_over = (sum[i] & carry[i]) | (sum[i] & arrival_over) | (carry[i] & arrival_over);
+    g = sum & carry;
+    p = sum | carry;
+    for (int i = 0; i < 3; i++) begin
+      g2[i] = g[2 * i + 1] | (p[2 * i + 1] & g[2 * i]);
+      p2[i] = p[2 * i + 1] & p[2 * i];
     end
+    g2[3] = g[6];
+    p2[3] = p[6];
+    for (int i = 0; i < 2; i++) begin
+      g4[i] = g2[2 * i + 1] | (p2[2 * i + 1] & g2[2 * i]);
+      p4[i] = p2[2 * i + 1] & p2[2 * i];
+    end
+    arrival_over = g4[1] | (p4[1] & g4[0]);
   end
 
-  assign arrival_whole = 5'(arrival_length[9:6]);
+  assign arrival_whole = {arrival_zero, arrival_length[9:6]};
+  assign arrival_whole_1 = arrival_whole + 5'd1;
+  assign arrival_whole_2 = arrival_whole + 5'd2;
 
   always_comb begin
-    if (arrival_zero) begin
-      arrival_chunks = arrival_past ? 5'd17 : 5'd16;
-    end else if (arrival_over) begin
-      arrival_chunks = arrival_whole + 5'd2;
+    if (arrival_over) begin
+      arrival_chunks = arrival_whole_2;
     end else if (arrival_past) begin
-      arrival_chunks = arrival_whole + 5'd1;
+      arrival_chunks = arrival_whole_1;
     end else begin
       arrival_chunks = arrival_whole;
     end
