@@ -17,7 +17,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
   NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place report-place check-floorplan clean-synth clean-floorplan clean-place
+.PHONY: synth floorplan place report-place check-floorplan cts grt route final clean-synth clean-floorplan clean-place
 
 synth:
 	$(ORFS) $(BUILD)/1_synth.odb
@@ -28,6 +28,19 @@ floorplan:
 # global placement (3_3_place_gp.odb), then repair and legalization (3_place.odb)
 place:
 	$(ORFS) $(BUILD)/3_place.odb
+
+cts:
+	$(ORFS) $(BUILD)/4_cts.odb
+
+grt:
+	$(ORFS) $(BUILD)/5_1_grt.odb
+
+route:
+	$(ORFS) $(BUILD)/5_route.odb
+
+# 6_final.odb, its GDS and the final report
+final:
+	$(ORFS) finish
 
 report-place: place
 	$(ORFS) run RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=3_report

@@ -49,8 +49,22 @@ export MACRO_ROWS_HALO_Y = 1.08
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
-# placement
+# placement, with scan stitching ahead of it
 export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stitch.tcl
+
+# clock tree in SLVT, timing repair after the constraints are read again
+export CONSTRAINTS = $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# final
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
@@ -64,4 +78,6 @@ $(RESULTS_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/floorplan.
   $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/layout.tcl
 $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(FLOW_DIR)/layout.tcl
 $(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/layout.tcl
+$(RESULTS_DIR)/3_3_place_gp.odb: $(FLOW_DIR)/stitch.tcl
+$(RESULTS_DIR)/4_1_cts.odb: $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/clock.tcl
 endif
