@@ -57,19 +57,17 @@ module trm_req_ingress
   // it from a register. It is the whole 64-dword blocks of the length plus 0, 1
   // or 2 from the remainder and the dword offset in the chunk. A length of 0
   // stands for 1024 dwords, 16 whole blocks. The remainder test is the carry
-  // of offset + remainder + 63, taken from the carry-save form of that sum by a
-  // prefix tree of depth three, and the three counts it selects from come from
-  // the length alone, in parallel with it, so the input path is a few gates
-  // and one select deep.
+  // of offset + remainder + 63, from a prefix tree of depth three, and the three
+  // counts it selects from come from the length alone, in parallel with it.
   logic [5:0] arrival_offset;
   logic [9:0] arrival_length;
   logic [5:0] arrival_low;
   logic arrival_zero;
   logic arrival_past;
-  logic arrival_over;
+  (* keep *) logic arrival_over;
   logic [CHUNK_BITS-1:0] arrival_whole;
-  logic [CHUNK_BITS-1:0] arrival_whole_1;
-  logic [CHUNK_BITS-1:0] arrival_whole_2;
+  (* keep *) logic [CHUNK_BITS-1:0] arrival_whole_1;
+  (* keep *) logic [CHUNK_BITS-1:0] arrival_whole_2;
   logic [CHUNK_BITS-1:0] arrival_chunks;
 
   assign arrival_offset = xlat_req_hdr[REQ_ADDR_LSB +: 6];
@@ -78,36 +76,55 @@ module trm_req_ingress
   assign arrival_zero = arrival_length == 10'd0;
   assign arrival_past = (arrival_offset != 6'd0) | (arrival_low != 6'd0);
 
+  // offset + low + 63 in carry-save form: sum bit ~(a ^ b), carry bit a | b. The group signals are
+  // kept, so that technology mapping, which sees no input budget, can't fold the tree back into a
+  // ripple.
+  logic [6:0] arrival_sum;
+  logic [6:0] arrival_carry;
+  logic [6:0] arrival_generate;
+  logic [6:0] arrival_propagate;
+  (* keep *) logic [3:0] arrival_generate_2;
+  (* keep *) logic [3:0] arrival_propagate_2;
+  (* keep *) logic [1:0] arrival_generate_4;
+  (* keep *) logic [1:0] arrival_propagate_4;
+
+  assign arrival_sum = {1'b0, ~(arrival_offset ^ arrival_low)};
+  assign arrival_carry = {arrival_offset | arrival_low, 1'b0};
+  assign arrival_generate = arrival_sum & arrival_carry;
+  assign arrival_propagate = arrival_sum | arrival_carry;
+
   always_comb begin
-    logic [6:0] sum;
-    logic [6:0] carry;
-    logic [6:0] g;
-    logic [6:0] p;
-    logic [3:0] g2;
-    logic [3:0] p2;
-    logic [1:0] g4;
-    logic [1:0] p4;
-    // offset + low + 63 in carry-save form: sum bit ~(a ^ b), carry bit a | b
-    sum = {1'b0, ~(arrival_offset ^ arrival_low)};
-    carry = {arrival_offset | arrival_low, 1'b0};
-    g = sum & carry;
-    p = sum | carry;
     for (int i = 0; i < 3; i++) begin
-      g2[i] = g[2 * i + 1] | (p[2 * i + 1] & g[2 * i]);
-      p2[i] = p[2 * i + 1] & p[2 * i];
+      arrival_generate_2[i] = arrival_generate[2 * i + 1] | (arrival_propagate[2 * i + 1] & arrival_generate[2 * i]);
+      arrival_propagate_2[i] = arrival_propagate[2 * i + 1] & arrival_propagate[2 * i];
     end
-    g2[3] = g[6];
-    p2[3] = p[6];
+    arrival_generate_2[3] = arrival_generate[6];
+    arrival_propagate_2[3] = arrival_propagate[6];
     for (int i = 0; i < 2; i++) begin
-      g4[i] = g2[2 * i + 1] | (p2[2 * i + 1] & g2[2 * i]);
-      p4[i] = p2[2 * i + 1] & p2[2 * i];
+      arrival_generate_4[i] = arrival_generate_2[2 * i + 1] | (arrival_propagate_2[2 * i + 1] & arrival_generate_2[2 * i]);
+      arrival_propagate_4[i] = arrival_propagate_2[2 * i + 1] & arrival_propagate_2[2 * i];
     end
-    arrival_over = g4[1] | (p4[1] & g4[0]);
   end
 
+  assign arrival_over = arrival_generate_4[1] | (arrival_propagate_4[1] & arrival_generate_4[0]);
+
   assign arrival_whole = {arrival_zero, arrival_length[9:6]};
-  assign arrival_whole_1 = arrival_whole + 5'd1;
-  assign arrival_whole_2 = arrival_whole + 5'd2;
+
+  always_comb begin
+    logic carry_1;
+    logic carry_2;
+    carry_1 = 1'b1;
+    carry_2 = 1'b1;
+    arrival_whole_2[0] = arrival_whole[0];
+    for (int i = 0; i < CHUNK_BITS; i++) begin
+      arrival_whole_1[i] = arrival_whole[i] ^ carry_1;
+      carry_1 = carry_1 & arrival_whole[i];
+      if (i > 0) begin
+        arrival_whole_2[i] = arrival_whole[i] ^ carry_2;
+        carry_2 = carry_2 & arrival_whole[i];
+      end
+    end
+  end
 
   always_comb begin
     if (arrival_over) begin

@@ -64,3 +64,39 @@ around the inside corner against the whole L, in that run:
    * - M4
      - 18%
      - 12%
+
+Chunk count and scan chains
+===========================
+
+The worst placed paths of the two runs above went from ``xlat_req_hdr``, at
+the 40% input budget, through the chunk count of ``trm_req_ingress`` into the
+holding registers. A first rewrite of the count as a prefix tree (commit
+``bf073f9``) did not help, because technology mapping, which sees the clock but
+not the input budget, folded the tree back into a 12-cell ripple (-63.6 ps).
+The group signals of the tree and the three candidate counts are now kept
+through mapping, and the path is off the top of the list. Every offset and
+length still gives ``ceil((offset + length) / 64)`` chunks, which was checked
+exhaustively against the arithmetic.
+
+The same run is the first with the scan chains stitched ahead of global
+placement (``flow/stitch.tcl``): 16 chains of 967 or 968 flip-flops on the
+core clock and chain 16 of 461 flip-flops on ``clk_ring``.
+``scripts/check_floorplan`` traced all 17 from port to port.
+
+From ``make -f flow/Makefile report-timing REPORT_STAGE=3_place`` and
+``report-place``, placement parasitics, ideal clocks::
+
+  cells 50392 (flip-flops 15963, scan 15935, clock gates 185, buffers 4900, SLVT 28), taps and endcaps 5609
+  cell area 9154 um2, macro area 4213 um2, core L 24950 um2, utilization 53.6%
+  3_place fast slow: setup WNS -5.7 ps, TNS -6 ps, hold WNS 13.4 ps, TNS 0 ps
+  3_place fast fast: setup WNS 242.5 ps, TNS 0 ps, hold WNS -4.4 ps, TNS -62 ps
+  3_place reduced slow: setup WNS 289.3 ps, TNS 0 ps, hold WNS 13.4 ps, TNS 0 ps
+  3_place shift slow: setup WNS 400.2 ps, TNS 0 ps, hold WNS 13.4 ps, TNS 0 ps
+  routing demand over tracks, corner: M2 58% M3 44% M4 23% M5 6% M6 7% M7 0%
+  routing demand over tracks, whole: M2 35% M3 33% M4 17% M5 9% M6 10% M7 2%
+
+The worst path is now the grant loop of ``trm_tag_alloc`` (slot flags through
+the slot count to ``under_quota``), 5.7 ps short before the clock tree and
+timing repair. Reduced mode meets its 1.6 ns period with 289 ps to spare. The
+scan wires raised the demand at the inside corner of the L on M2 from 49% to
+58%.

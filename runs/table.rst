@@ -49,3 +49,13 @@ macros and taps.
      - not run
      - 49,897
      - 9,113
+   * - placement with the chunk-count carry tree and scan chains
+     - ``bf073f9`` RTL, flow of ``17f8365``
+     - detailed placement
+     - -5.7
+     - -6
+     - -4.4
+     - none (placement estimate)
+     - not run
+     - 50,392
+     - 9,154
