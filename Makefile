@@ -4,7 +4,7 @@ SIGNOFF = signoff run $(CONFIG)
 PLACED = build/cormorant_trm/3_3_place_gp.odb
 THREADS ?= 8
 
-.PHONY: all lint bench mutants coverage xcheck synth floorplan place early check-floorplan ci signoff model clean
+.PHONY: all lint bench mutants coverage xcheck switchover synth floorplan place cts grt route final views early check-floorplan ci signoff model clean
 
 all: bench
 
@@ -39,7 +39,11 @@ coverage:
 xcheck:
 	scripts/reset_xcheck
 
-synth floorplan place:
+# 100 rate switchovers with resets at random phase, writes runs/switchover.rst
+switchover:
+	scripts/switchover
+
+synth floorplan place cts grt route final views:
 	$(MAKE) -f flow/Makefile $@
 
 check-floorplan: place

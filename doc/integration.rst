@@ -6,8 +6,8 @@ Cormorant-TRM integration notes
 Its bounding box is about 176 x 176 um, and the 79 x 79 um notch at the
 northeast corner holds the address translation unit. The chip places four
 instances, one per fabric egress port. The hand-off contains the GDS, an LEF
-abstract with the notch obstructed on every layer, Liberty views, the netlist,
-SPEF, the SDC of each mode and the pin order. Timing in the Liberty views rests
+abstract whose obstructions cover the L and leave the notch free, Liberty views,
+the netlist, SPEF, the SDC of each mode and the pin order. Timing in the Liberty views rests
 on macro models that have only a typical view, so it is an estimate.
 
 
@@ -268,3 +268,99 @@ The static IR drop target of 3% per supply net (21 mV at 0.70 V) applies
 inside the block, measured from its M9 pins, with the macros at 3 mW per
 context bank and 3.5 mW per register file. The chip's own drop to those pins
 comes on top of it. The measured value is in the README's results table.
+
+
+Hand-off views
+==============
+
+The views are built from the routed database by ``make -f flow/Makefile
+views`` into ``build/cormorant_trm/views``. Each view is written in a separate
+OpenROAD session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 38 16
+
+   * - File
+     - Contents
+     - How it is made
+     - Corner or mode
+   * - ``cormorant_trm.gds``
+     - layout with the standard cells merged
+     - copy of the flow's final GDS
+     - all
+   * - ``cormorant_trm.lef``
+     - abstract with pins, supply pins and obstructions
+     - ``write_abstract_lef -bloat_occupied_layers``, with each obstruction
+       cut back to the L
+     - all
+   * - ``cormorant_trm.v``
+     - netlist without fillers, decaps and taps
+     - ``write_verilog -remove_cells``
+     - all
+   * - ``cormorant_trm_physical.v``
+     - netlist with every cell and the supply connections
+     - ``write_verilog -include_pwr_gnd``
+     - all
+   * - ``cormorant_trm_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - extracted parasitics
+     - ``extract_parasitics`` with the platform's RCX rules
+     - slow, typical, fast
+   * - ``cormorant_trm_slow.lib``
+     - timing model
+     - ``write_timing_model`` on the extracted layout
+     - SS, 0.63 V, 100 C, fast mode
+   * - ``cormorant_trm_typical.lib``
+     - timing model
+     - as above
+     - TT, 0.70 V, 25 C, fast mode
+   * - ``cormorant_trm_fast.lib``
+     - timing model
+     - as above
+     - FF, 0.77 V, 0 C, fast mode
+   * - ``cormorant_trm_fast.sdc``, ``_reduced.sdc``, ``_shift.sdc``
+     - constraints
+     - ``write_sdc`` after the committed constraints are read for the mode,
+       with the slow and fast corners loaded
+     - fast, reduced, shift
+
+The abstract's size is the bounding box. Its obstructions cover the L on
+each layer that the block occupies, up to M9 and Pad, and leave the notch
+free, so the translation unit can be placed and routed there. The ASAP7
+technology LEF defines no overlap layer, so the L is given by the
+obstructions alone. A placer that keeps macros apart by their bounding boxes
+must be allowed to overlap the block's box with the translation unit.
+
+ASAP7 has one RC set, so the three SPEF files hold the same extraction and
+differ only in name.
+
+Each timing model is written with only the libraries of its corner loaded,
+because ``write_timing_model`` with several corners loaded gives each corner
+the slow clock-to-output delays. The model reads the fast mode with clocks
+propagated. The constraints' ``set_driving_cell`` commands are left out,
+because ``write_timing_model`` would add the driver's delay to each arc from
+a port, the clock ports included. The chip's drivers apply instead.
+Source latency is set to 0, and the insertion delay stands in the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin.
+The supply ports are given as ``pg_pin`` groups.
+
+``rate_sel``, ``scan_mode`` and ``scan_en`` are held by case analysis in fast
+mode, so they and the scan ports carry no arcs in the models. Reduced-mode and
+shift timing are not modelled, and the chip checks them with the netlist, the
+SPEF and the SDC of the mode. The models rest on SRAM macros with a typical
+view only, so their figures are estimates. The model's area is the sum of the
+cell areas, not the outline.
+
+The ``views`` target fails if a view is missing or empty. It then reads the
+abstract back into the routed database and checks the following.
+
+* The size equals the die, with the origin at 0, 0.
+* On each layer the obstructions stay inside the die, none enters the notch,
+  and on each routing layer up to the top pin layer they cover the L exactly.
+* The abstract has a pin for each port, and no pin shape lies in the notch or
+  off the die.
+* Each timing model reads, and its cell has the database's signal ports and
+  the two supplies as pg pins.
+
+The notch that these checks use is the obstruction that the floorplan places
+at the die's northeast corner.

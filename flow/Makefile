@@ -17,7 +17,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
   NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place report-place check-floorplan cts grt route final clean-synth clean-floorplan clean-place
+.PHONY: synth floorplan place report-place check-floorplan cts grt route final report-timing clean-synth clean-floorplan clean-place
 
 synth:
 	$(ORFS) $(BUILD)/1_synth.odb
@@ -45,9 +45,19 @@ final:
 report-place: place
 	$(ORFS) run RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=3_report
 
+# timing of one database in each mode, each in a session of its own
+REPORT_STAGE ?= 3_place
+report-timing:
+	for mode in fast reduced shift; do \
+	  $(ORFS) run RUN_SCRIPT=flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(REPORT_STAGE)_$$mode \
+	    REPORT_ODB=$(BUILD)/$(REPORT_STAGE).odb REPORT_MODE=$$mode || exit 1; \
+	done
+
 check-floorplan: place
 	FLOORPLAN_ODB=$(BUILD)/2_floorplan.odb PLACED_ODB=$(BUILD)/3_place.odb NOSCAN_FILE=$(BUILD)/1_2_yosys.noscan \
 	  scripts/check_floorplan
+
+include flow/views.mk
 
 clean-synth: clean-floorplan
 	$(ORFS) clean_synth
