@@ -176,6 +176,12 @@ set_input_delay {*}$core_reference -max [expr {0.5 * $core_period}] $core_scan_i
 set_input_delay {*}$core_reference -min 0 $core_scan_inputs
 set_output_delay {*}$core_reference -max [expr {0.5 * $core_period}] $core_scan_outputs
 set_output_delay {*}$core_reference -min 0 $core_scan_outputs
+# The flow leaves scan_en free so that the shift paths get hold repair, but it would then time the
+# scan enable tree against the 1 ns core clock. Shift runs on the 10 ns scan clock, where sign-off
+# times it in mode shift, and scan_en is held low in the other modes.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_en]
+}
 set_input_delay {*}$ring_reference -max [expr {0.5 * $ring_period}] [get_ports {scan_in[16]}]
 set_input_delay {*}$ring_reference -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$ring_reference -max [expr {0.5 * $ring_period}] [get_ports {scan_out[16]}]

@@ -2,9 +2,13 @@ include = "signoff/cormorant_trm.limits.toml"
 design = "design.json"
 patience = 4
 
+# a run on an earlier stage: -D odb=build/cormorant_trm/3_place.odb
+[vars]
+odb = "build/cormorant_trm/6_final.odb"
+
 [files]
 synth = "build/cormorant_trm/1_2_yosys.v"
-odb = "build/cormorant_trm/6_final.odb"
+odb = "$odb"
 gds = "build/cormorant_trm/6_final.gds"
 
 [[mode]]
@@ -35,3 +39,48 @@ reason = "scan flip-flops replace plain ones after floorplan and the chains are 
 
 [power]
 workload = "test=workload"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.cfg_ack", "u_ring_node.cfg_req", "u_ring_node.link_up", "u_ring_node.status_ack", "u_ring_node.status_req"]
+reason = "four-phase handshake flags and the ring link state, each through trm_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stages"]
+reason = "outside pin, asserted asynchronously and released through trm_reset_sync on clk_ring"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "u_ring_reset.stages[1]"]
+reason = "core_rst_n is an outside pin into trm_reset_sync and the clock mux enables; the synchronized ring reset clears the ring side of the handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.status_hold"]
+to = ["u_ring_node.report"]
+reason = "status word held stable while the synchronized status request is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cfg_hold"]
+to = ["u_ring_node.cfg"]
+reason = "configuration held stable while the synchronized configuration request is up"
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["fab_cpl_hdr[96]", "fab_cpl_hdr[97]", "fab_cpl_hdr[98]", "fab_cpl_hdr[99]", "fab_cpl_hdr[100]", "fab_cpl_hdr[101]", "fab_cpl_hdr[102]"]
+reason = "lower address of the fabric completion; the position in the request comes from the byte count"
+
+[[allow]]
+what = "constant_output"
+names = ["fab_req_hdr[41]"]
+reason = "tag bit 9 is unused at 512 contexts (generation in bits 13 to 10, way in bit 8, set in bits 7 to 0)"
+
+[[allow]]
+what = "constant_output"
+names = ["host_cpl_hdr[7]", "host_cpl_hdr[8]", "host_cpl_hdr[9]"]
+reason = "length bits 9 to 7 of a host completion, which carries at most 64 dwords"
