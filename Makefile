@@ -56,8 +56,7 @@ ci:
 	scripts/ci_checks
 
 signoff:
-	$(MAKE) -f flow/Makefile final
-	$(SIGNOFF) -j $(THREADS)
+	scripts/signoff_all
 
 -include model/model.mk
 

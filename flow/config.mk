@@ -59,8 +59,11 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
+
+# the metrics reports time every path twice per stage and are not read
+export SKIP_REPORT_METRICS = 1
 
 # final
 export GDS_ALLOW_EMPTY = fake.*

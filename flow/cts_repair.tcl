@@ -1,6 +1,20 @@
 source $::env(FLOW_DIR)/clock.tcl
 
 macro_clock_attach $::macro_clock_pins
+foreach name $::clock_mux_insts {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    puts "clock: $name is gone after the tree"
+    continue
+  }
+  $inst setDoNotTouch 1
+  # repair would buffer the synchronizer stages, which insert_buffer refuses on a held cell
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+}
 
 # Port budgets count from the registers' mean clock arrival once the tree is built, so the
 # constraints are read again before repair.
