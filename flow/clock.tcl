@@ -19,7 +19,7 @@ proc macro_clock_detach {} {
   return $detached
 }
 
-# the net above a chain of tree buffers
+# the net above a chain of buffers
 proc clock_tree_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver [$net getFirstOutput]
@@ -27,7 +27,7 @@ proc clock_tree_root {net} {
       return $net
     }
     set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]] || ![string match clk* [$inst getName]]} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
       return $net
     }
     set net [[$inst findITerm A] getNet]
@@ -42,7 +42,7 @@ proc macro_clock_attach {detached} {
   set leaves [dict create]
   foreach net [$block getNets] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clk* [[$driver getInst] getName]]} {
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
     set has_register 0

@@ -12,6 +12,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The builder buffers the clock inputs of the muxes too, so their hold on repair is lifted until
+# the tree is built.
+set ::clock_mux_insts {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend ::clock_mux_insts [$inst getName]
+    $inst setDoNotTouch 0
+  }
+}
+
 # The builder would put the SRAMs on a tree of their own, clocked well ahead of the registers.
 # Their clock pins are taken off here and hung on the register tree after it is built.
 set ::macro_clock_pins [macro_clock_detach]
