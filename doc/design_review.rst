@@ -74,7 +74,8 @@ The last column names the test or run that covers the row, not its result.
      - serious
      - Each mux resets to the input its select chooses. Readies stay low until
        the reset synchronizer has released and the selected enable is set.
-     - switchover script
+     - ``make switchover`` (record in ``runs/switchover.rst``) and
+       ``test=resets``
    * - DR-8
      - With a single ready, a request at quota 0, or a 17-chunk ordered read
        under a slot limit of 16, blocks every domain.
