@@ -100,3 +100,12 @@ the slot count to ``under_quota``), 5.7 ps short before the clock tree and
 timing repair. Reduced mode meets its 1.6 ns period with 289 ps to spare. The
 scan wires raised the demand at the inside corner of the L on M2 from 49% to
 58%.
+
+The sign-off build from a clean clone of commit ``4f636c8``, whose flow mode no
+longer times ``scan_en`` for setup, placed with fast-mode setup WNS -39.7 ps and
+TNS -61 ps at the slow corner (worst path the grant loop into
+``u_tag_alloc.grant_function``), reduced mode +311.3 ps, shift mode +399.7 ps,
+and hold WNS -6.9 ps at the fast corner before the clock tree. In the run above
+the timing-driven placement had also weighted every scan enable pin, which
+were setup misses against the 1 ns clock in the flow mode, so the two runs
+spread the cells differently.

@@ -59,3 +59,13 @@ macros and taps.
      - not run
      - 50,392
      - 9,154
+   * - sign-off build, clean clone, placement
+     - ``4f636c8``
+     - detailed placement
+     - -39.7
+     - -61
+     - -6.9
+     - none (placement estimate)
+     - not run
+     - not read
+     - not read
