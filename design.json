@@ -76,7 +76,9 @@
       "+test=merge",
       "+test=errors",
       "+test=limits",
-      "+test=resets"
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=resets_reduced"
     ]
   },
   "spec": "doc/specification.rst",

@@ -259,6 +259,7 @@ module cormorant_trm_tb;
   logic [31:0] ring_value[int];
   bit ring_dropped[int];
   bit ring_answered[int];
+  int ring_sent_edge[int];
   int ring_next_id;
   int ring_noise_pct;
   int ring_edges;
@@ -335,6 +336,13 @@ module cormorant_trm_tb;
   bit ready_early;
   real xlat_ready_earliest;
   longint release_cycle;
+  longint ready_rise_cycle;
+  bit ready_hold;
+
+  // while a configuration change is in flight, grants may still use the previous one and nothing is offered
+  cfg_t core_cfg_old;
+  longint cfg_mixed_until;
+  bit xlat_paused;
 
   // statistics
   longint host_beats;
@@ -476,7 +484,7 @@ module cormorant_trm_tb;
       for (int i = 0; i < DOMAINS; i++) begin
         if (xlat_req_ready[i] && xlat_pending[i].size() > 0) choices.push_back(i);
       end
-      if (choices.size() == 0 || !chance(xlat_offer_pct)) begin
+      if (choices.size() == 0 || xlat_paused || !chance(xlat_offer_pct)) begin
         xlat_req_valid = 1'b0;
         xlat_req_domain = 3'(random32());
         xlat_req_hdr = random_req_bits();
@@ -585,6 +593,13 @@ module cormorant_trm_tb;
     jobs_by_serial[r.serial] = job;
   endfunction
 
+  function automatic bit header_fits(input trm_request r, input int domain, input cfg_t cfg,
+                                     input logic [REQ_HDR_BITS-1:0] hdr);
+    logic [2:0] func;
+    func = cfg.func_map[domain];
+    return rewrite_req_hdr(r.hdr, cfg.bus, cfg.device, func, hdr[REQ_TAG_LSB +: TAG_BITS]) === hdr;
+  endfunction
+
   function automatic void fab_req_accept(input logic [REQ_HDR_BITS-1:0] hdr);
     trm_request r;
     logic [15:0] requester;
@@ -593,6 +608,7 @@ module cormorant_trm_tb;
     int found;
     int ctx;
     int outstanding;
+    int quota;
     int held;
     requester = hdr[REQ_RID_LSB +: 16];
     func = requester[2:0];
@@ -601,8 +617,8 @@ module cormorant_trm_tb;
     for (int d = 0; d < DOMAINS && found < 0; d++) begin
       if (accepted[d].size() > 0) begin
         r = requests[accepted[d][0]];
-        if (core_cfg.func_map[d] == func &&
-            rewrite_req_hdr(r.hdr, core_cfg.bus, core_cfg.device, func, fabric_tag) === hdr) found = d;
+        if (header_fits(r, d, core_cfg, hdr) || (cycle <= cfg_mixed_until && header_fits(r, d, core_cfg_old, hdr)))
+          found = d;
       end
     end
     if (found < 0) begin
@@ -631,8 +647,10 @@ module cormorant_trm_tb;
     live_ctx[ctx] = r.serial;
     sent_count[found]++;
     outstanding = sent_count[found] - done_count[found];
-    if (outstanding > int'(core_cfg.quota[found]))
-      fail($sformatf("domain %0d has %0d requests outstanding, quota %0d", found, outstanding, core_cfg.quota[found]));
+    quota = int'(core_cfg.quota[found]);
+    if (cycle <= cfg_mixed_until && int'(core_cfg_old.quota[found]) > quota) quota = int'(core_cfg_old.quota[found]);
+    if (outstanding > quota)
+      fail($sformatf("domain %0d has %0d requests outstanding, quota %0d", found, outstanding, quota));
     if (outstanding > most_outstanding[found]) most_outstanding[found] = outstanding;
     if (r.ordered) begin
       ordered_waiting--;
@@ -665,6 +683,7 @@ module cormorant_trm_tb;
   trm_fabric_cpl fab_cur;
   int fab_beat;
   bit fab_offering;
+  int fab_force;
 
   function automatic trm_fabric_cpl build_cpl(input trm_request r, input fabric_piece_t piece,
                                                input outcome_t outcome);
@@ -797,6 +816,7 @@ module cormorant_trm_tb;
   endfunction
 
   function automatic void fab_cpl_taken();
+    if (fab_force > 0) fab_force--;
     if (fab_beat == 0) fabric_cpl_start(fab_cur);
     fab_beats++;
     fab_beat++;
@@ -826,7 +846,7 @@ module cormorant_trm_tb;
         fab_cpl_idle();
         return;
       end
-    end else if (chance(fabric_gap_pct)) begin
+    end else if (fab_force == 0 && chance(fabric_gap_pct)) begin
       fab_cpl_idle();
       return;
     end
@@ -1068,6 +1088,7 @@ module cormorant_trm_tb;
       end
       if (ready_seen != '1 && (ready_seen | xlat_req_ready) == '1)
         note($sformatf("xlat_req_ready up %0d cycles after the core reset", ready_watch - 1));
+      if (ready_seen == '0 && xlat_req_ready != '0) ready_rise_cycle = cycle;
       ready_seen = ready_seen | xlat_req_ready;
       fab_ready_seen = fab_ready_seen | fab_cpl_ready;
       if (ready_watch == 5 && !fab_ready_seen) fail("fab_cpl_ready not up 4 cycles after the core reset");
@@ -1075,6 +1096,9 @@ module cormorant_trm_tb;
         fail($sformatf("xlat_req_ready %b 250 cycles after the core reset", ready_seen));
       if ((ready_seen == '1 && fab_ready_seen) || ready_watch >= 251) ready_watch = -1;
     end
+
+    // a ring reset alone leaves the configuration loaded, so idle domains keep their readies
+    if (ready_hold && xlat_req_ready !== '1) fail($sformatf("xlat_req_ready %b during a ring reset", xlat_req_ready));
 
     // a stalled sender keeps its beat
     if (p_epoch == reset_epoch) begin
@@ -1170,6 +1194,7 @@ module cormorant_trm_tb;
     host_serial = -1;
     fab_cur = null;
     fab_offering = 1'b0;
+    fab_force = 0;
     fab_cpl_valid = 1'b0;
     fabric_script.delete();
     fabric_sticky = -1;
@@ -1190,7 +1215,9 @@ module cormorant_trm_tb;
     holdoff_end_min = cycle + longint'(ring_cfg.holdoff) * HOLDOFF_UNIT;
     old_until = (ring_cfg.holdoff == 16'd0) ? cycle - 1 : holdoff_end_min - 150;
     core_cfg = ring_cfg;
+    cfg_mixed_until = -1;
     release_cycle = cycle;
+    ready_rise_cycle = -1;
     ready_watch = 0;
     ready_seen = '0;
     fab_ready_seen = 1'b0;
@@ -1263,6 +1290,7 @@ module cormorant_trm_tb;
     flit = ring_idle();
     if (armed && ring_queue.size() > 0 && (ring_queue[0].early || (ring_rst_n && ring_edges >= 3))) begin
       flit = ring_queue.pop_front();
+      ring_sent_edge[flit.id] = ring_edges;
     end else if (armed && chance(ring_noise_pct)) begin
       flit = ring_noise(ring_rst_n && ring_edges >= 3);
     end
@@ -1348,8 +1376,9 @@ module cormorant_trm_tb;
     end
   endfunction
 
-  task automatic ring_access(input logic [1:0] cmd, input logic [13:0] offset, input logic [31:0] data,
-                             input bit early, output logic [31:0] value, output bit dropped);
+  // an early flit goes at the next edge even in reset, and the others wait for the fourth edge after the release
+  function automatic int ring_post(input logic [1:0] cmd, input logic [13:0] offset, input logic [31:0] data,
+                                   input bit early);
     ring_flit_t flit;
     int id;
     id = ring_next_id;
@@ -1361,12 +1390,24 @@ module cormorant_trm_tb;
     flit.id = id;
     flit.early = early;
     ring_queue.push_back(flit);
+    return id;
+  endfunction
+
+  task automatic ring_wait(input int id, output logic [31:0] value, output bit dropped, output int sent_at);
     while (!ring_answered.exists(id)) @(ring_tick);
     value = ring_value[id];
     dropped = ring_dropped[id];
+    sent_at = ring_sent_edge.exists(id) ? ring_sent_edge[id] : -1;
     ring_answered.delete(id);
     ring_value.delete(id);
     ring_dropped.delete(id);
+    ring_sent_edge.delete(id);
+  endtask
+
+  task automatic ring_access(input logic [1:0] cmd, input logic [13:0] offset, input logic [31:0] data,
+                             input bit early, output logic [31:0] value, output bit dropped);
+    int sent_at;
+    ring_wait(ring_post(cmd, offset, data, early), value, dropped, sent_at);
   endtask
 
   task automatic ring_write(input logic [7:0] offset, input logic [31:0] data);
@@ -1498,16 +1539,30 @@ module cormorant_trm_tb;
     if (xlat_pending[domain].size() == 0) void'(new_request(domain, 64, 0));
     xlat_force_domain = domain;
     first_access_serial = xlat_pending[domain][0];
+
+    // A completion waits on the fabric port too. Without a hold-off it could meet the configuration load, and its
+    // counter would be either one, so it is left out then.
+    if (fab_cur == null && ring_cfg.holdoff != 16'd0 && add_stray(2, 0)) begin
+      fab_cur = fabric_extra.pop_back();
+      fab_cur.outcome = EXPECT_HOLDOFF;
+      fab_beat = 0;
+      fab_offering = 1'b0;
+    end
+    if (fab_cur != null) fab_force = fab_cur.beats.size() - fab_beat;
   endfunction
 
-  task automatic core_reset_pulse(input real length);
-    reset_moment(1'b0);
+  task automatic core_reset_now(input real length);
     core_rst_n = 1'b0;
     core_reset_model();
     #(length);
     core_first_access();
     core_rst_n = 1'b1;
     core_release_model();
+  endtask
+
+  task automatic core_reset_pulse(input real length);
+    reset_moment(1'b0);
+    core_reset_now(length);
   endtask
 
   task automatic core_reset_with_config(input cfg_t cfg);
@@ -1521,16 +1576,43 @@ module cormorant_trm_tb;
     core_release_model();
   endtask
 
-  task automatic ring_reset_pulse(input real length);
+  // the first flit after a ring reset may be dropped, and the one sampled at the fourth edge must be answered
+  task automatic ring_first_accesses(input string what);
+    int first;
+    int fourth;
+    int sent_at;
     logic [31:0] value;
     bit dropped;
-    reset_moment(1'b1);
+    first = ring_post(RING_READ, {6'd0, REG_ID}, random32(), 1'b1);
+    fourth = ring_post(RING_READ, {6'd0, REG_ID}, random32(), 1'b0);
+    ring_wait(first, value, dropped, sent_at);
+    if (dropped) note($sformatf("%s: ring read at clk_ring edge %0d after the release dropped", what, sent_at + 1));
+    ring_wait(fourth, value, dropped, sent_at);
+    if (sent_at != 3) fail($sformatf("bench: %s: ring read meant for the fourth edge went at edge %0d", what, sent_at + 1));
+    if (dropped) fail($sformatf("%s: ring read at the fourth clk_ring edge after the release dropped", what));
+  endtask
+
+  longint ring_release_cycle;
+
+  task automatic ring_reset_now(input real length, input string what);
+    logic [31:0] value;
+    bit dropped;
+    int sent_at;
+    int blocked;
     ring_rst_n = 1'b0;
     ring_reset_model();
+    blocked = ring_post(RING_WRITE, {6'd0, REG_QUOTA0}, 32'd5, 1'b1);
     #(length);
     ring_rst_n = 1'b1;
-    ring_access(RING_READ, {6'd0, REG_ID}, '0, 1'b1, value, dropped);
-    if (dropped) note("ring read in the first cycle after the ring reset was dropped");
+    ring_release_cycle = cycle;
+    ring_first_accesses(what);
+    ring_wait(blocked, value, dropped, sent_at);
+    if (!dropped) fail($sformatf("%s: ring write during the reset was answered", what));
+  endtask
+
+  task automatic ring_reset_pulse(input real length, input string what);
+    reset_moment(1'b1);
+    ring_reset_now(length, what);
   endtask
 
   // the ring node's request stays low until two ring edges after its release, so no configuration before that
@@ -1542,16 +1624,13 @@ module cormorant_trm_tb;
 
   // both resets asserted together, each released after its own minimum
   task automatic both_release();
-    logic [31:0] value;
-    bit dropped;
     #(real'(CORE_RESET_CYCLES) * core_period);
     core_first_access();
     core_rst_n = 1'b1;
     core_release_model();
     #(RING_RESET_NS - real'(CORE_RESET_CYCLES) * core_period);
     ring_rst_n = 1'b1;
-    ring_access(RING_READ, {6'd0, REG_ID}, '0, 1'b1, value, dropped);
-    if (dropped) note("ring read in the first cycle after both resets was dropped");
+    ring_first_accesses("both resets");
   endtask
 
   task automatic both_reset_pulse();
@@ -1980,6 +2059,7 @@ module cormorant_trm_tb;
     for (int i = 0; i < 48; i++) burst.push_back(new_request(1, 64, 0));
     while (grants_total < 20) @(core_tick);
     core_reset_pulse(real'(CORE_RESET_CYCLES) * core_period);
+    if (requests[first_access_serial].domain != 1) burst.push_back(first_access_serial);
     foreach (burst[i]) begin
       if (!requests[burst[i]].lost) begin
         wait_granted(burst[i], 1000, "burst after a core reset");
@@ -2554,20 +2634,93 @@ module cormorant_trm_tb;
       note($sformatf("%s: first grant %0d cycles after the core reset", what, cycle - release_cycle));
   endtask
 
-  task automatic test_resets();
-    cfg_t cfg;
-    logic [31:0] value;
-    bit dropped;
-    int serial;
-    longint latest;
-    cfg = base_config();
-    cfg.holdoff = 16'd1;
-    cfg.order_en = 8'h0c;
-    for (int d = 0; d < DOMAINS; d++) cfg.quota[d] = 11'd24;
-    host_ready_pct = 100;
-    ring_noise_pct = 0;
+  // A new configuration is surely in use 20 ring cycles after the last write or the ring release. Until then
+  // nothing is offered, and grants may use either value.
+  function automatic longint ring_window();
+    return longint'($ceil(20.0 * CLK_RING_NS / core_period)) + 4;
+  endfunction
 
-    // both resets at their minimum lengths from the start state; the hold-off keeps its default
+  // an offer already on the port is taken under the configuration before the change
+  task automatic config_window(input cfg_t next);
+    xlat_paused = 1'b1;
+    @(core_tick);
+    core_cfg_old = core_cfg;
+    core_cfg = next;
+    cfg_mixed_until = 64'h7fff_ffff_ffff_ffff;
+  endtask
+
+  task automatic config_window_close(input longint start);
+    cfg_mixed_until = start + ring_window();
+    while (cycle <= cfg_mixed_until) @(core_tick);
+    xlat_paused = 1'b0;
+  endtask
+
+  // BRIDGE keeps its value, so the requests outstanding still match their completions
+  task automatic reconfigure_live(input cfg_t cfg);
+    config_window(cfg);
+    write_config(cfg);
+    core_cfg = ring_cfg;
+    config_window_close(cycle);
+  endtask
+
+  // the core runs on its copy, then on the defaults, and the section's values are written again
+  task automatic ring_reset_live(input cfg_t cfg);
+    config_window(cfg_default());
+    ring_reset_pulse(RING_RESET_NS, "ring reset in traffic");
+    config_window_close(ring_release_cycle);
+    expect_register(REG_QUOTA0, {21'd0, QUOTA_DEFAULT});
+    expect_register(REG_HOLDOFF, {16'd0, HOLDOFF_DEFAULT});
+    wait_config_loaded();
+    reconfigure_live(cfg);
+  endtask
+
+  // both resets bring back the defaults and a hold-off of 51 ms, which the HOLDOFF write of the section ends
+  task automatic both_reset_live(input cfg_t cfg);
+    cfg_t restore;
+    longint latest;
+    both_reset_pulse();
+    watch_holdoff("both resets in traffic");
+
+    // the request of the first cycle is taken under ORDER_EN as it was reset, before the rewrite
+    for (int i = 0; i < 400 && requests[first_access_serial].accepted_cycle == 0; i++) @(core_tick);
+    if (requests[first_access_serial].accepted_cycle == 0)
+      fail("both resets in traffic: request of the first cycle not taken");
+    restore = cfg;
+    restore.holdoff = HOLDOFF_DEFAULT;
+    config_window(restore);
+    write_config(restore);
+    core_cfg = ring_cfg;
+    holdoff_write(cfg.holdoff, latest);
+    config_window_close(cycle);
+    wait_holdoff_grant(latest, "both resets in traffic");
+  endtask
+
+  // each reset at its minimum length, of a random kind, at a random moment of random traffic
+  task automatic random_resets(input int count, input cfg_t cfg);
+    int kinds[$];
+    int pick;
+    int kind;
+    for (int i = 0; i < count; i++) kinds.push_back(i % 3);
+    while (kinds.size() > 0) begin
+      pick = random_range(0, kinds.size() - 1);
+      kind = kinds[pick];
+      kinds.delete(pick);
+      wait_cycles(random_range(20, 700));
+      case (kind)
+        0: begin
+          core_reset_pulse(real'(CORE_RESET_CYCLES) * core_period);
+          watch_holdoff("core reset in traffic");
+        end
+        1: ring_reset_live(cfg);
+        default: both_reset_live(cfg);
+      endcase
+      while (cycle < holdoff_end_min + 300) @(core_tick);
+    end
+  endtask
+
+  // both resets at their minimum from the start state, with the defaults and their hold-off
+  task automatic resets_power_up();
+    int serial;
     power_up();
     void'(add_stray(2, 0));
     fabric_extra[0].outcome = EXPECT_HOLDOFF;
@@ -2586,16 +2739,92 @@ module cormorant_trm_tb;
     if (requests[serial].granted) fail("request granted in the default hold-off");
     wait_fabric_quiet(test_name);
     check_counters();
+  endtask
 
-    // configure with the core held in reset: hold-off of 1024 cycles
+  // registers written with the core held in reset are in effect once it loads them
+  task automatic resets_configured(input cfg_t cfg);
+    int serial;
     core_reset_with_config(cfg);
     serial = first_access_serial;
     watch_holdoff("core reset");
     wait_holdoff_end("core reset");
     wait_granted(serial, 2000, "first request after the hold-off");
     drain(4000);
+  endtask
 
-    // core resets alone in mid-traffic at different phases; old completions return in the hold-off
+  // design review case DR-1: the first request after a core reset gets the context and tag of a request lost in
+  // that reset, and the lost request's completions return late in the hold-off. They are dropped and counted, and
+  // the new request completes with its own header and data.
+  task automatic case_tag_alias();
+    int domain;
+    int old_serial;
+    int new_serial;
+    longint due;
+    longint holdoff;
+    trm_request old_request;
+    trm_fabric_cpl late;
+    fabric_piece_t pieces[$];
+    domain = random_range(0, DOMAINS - 1);
+    gen_domains = 1 << domain;
+    park_domains = 8'hff;
+    xlat_paused = 1'b1;
+    split_mask = 1 << SPLIT_RCB64;
+    fab_req_ready_pct = 100;
+    fabric_gap_pct = 0;
+    holdoff = longint'(ring_cfg.holdoff) * HOLDOFF_UNIT;
+
+    // the lost request is the first grant after one reset, the new one the first after the next
+    old_serial = new_request(domain, 512, 0);
+    core_reset_pulse(real'(CORE_RESET_CYCLES) * core_period);
+    if (first_access_serial != old_serial) fail("bench: DR-1 case lost its first request");
+    wait_granted(old_serial, int'(holdoff) + 600, "DR-1, request before the reset");
+    if (!requests[old_serial].granted) return;
+    old_request = requests[old_serial];
+    pieces = jobs_by_serial[old_serial].pieces;
+    remove_job(jobs_by_serial[old_serial]);
+    core_reset_pulse(real'(CORE_RESET_CYCLES) * core_period);
+    new_serial = first_access_serial;
+
+    // its eight completions arrive just before the hold-off ends, counted from the configuration load
+    for (int i = 0; i < 300 && ready_rise_cycle < 0; i++) @(core_tick);
+    due = ready_rise_cycle + holdoff - 40;
+    foreach (pieces[i]) begin
+      late = build_cpl(old_request, pieces[i], EXPECT_HOLDOFF);
+      late.not_before = due;
+      fabric_extra.push_back(late);
+    end
+    wait_granted(new_serial, int'(holdoff) + 600, "DR-1, request after the reset");
+    if (!requests[new_serial].granted) return;
+    if (fabric_extra.size() > 0 || fab_cur != null) fail("bench: DR-1 completions not taken before the first grant");
+    if (requests[new_serial].func != old_request.func || requests[new_serial].fabric_tag != old_request.fabric_tag)
+      fail($sformatf("bench: DR-1 case not reached, function %0d tag %h after function %0d tag %h",
+                     requests[new_serial].func, requests[new_serial].fabric_tag, old_request.func,
+                     old_request.fabric_tag));
+    note($sformatf("DR-1: context %0d, tag %h granted again %0d cycles after the configuration load",
+                   requests[new_serial].ctx, requests[new_serial].fabric_tag,
+                   requests[new_serial].granted_cycle - ready_rise_cycle));
+    if (requests[new_serial].granted_cycle > ready_rise_cycle + holdoff + 12)
+      fail($sformatf("DR-1: first request granted %0d cycles after the configuration load, hold-off %0d",
+                     requests[new_serial].granted_cycle - ready_rise_cycle, holdoff));
+    unpark(new_serial);
+    wait_done(new_serial, 500, "DR-1, request after the reset");
+    wait_fabric_quiet(test_name);
+    check_counters();
+    xlat_paused = 1'b0;
+    gen_domains = 8'hff;
+    park_domains = 0;
+    default_profile();
+  endtask
+
+  // BRIDGE stays 0 here, because completions of requests sent under another value miss after a ring reset alone
+  task automatic resets_in_traffic(input int count);
+    cfg_t cfg;
+    cfg = cfg_default();
+    cfg.holdoff = 16'd1;
+    cfg.order_en = 8'h0c;
+    cfg.func_map = {3'd1, 3'd4, 3'd6, 3'd0, 3'd5, 3'd2, 3'd7, 3'd3};
+    for (int d = 0; d < DOMAINS; d++) cfg.quota[d] = 11'd24;
+    reconfigure(cfg);
     err_permille = 20;
     dup_permille = 20;
     stray_permille = 10;
@@ -2606,48 +2835,27 @@ module cormorant_trm_tb;
     fork
       traffic(1 << 30);
     join_none
-    for (int i = 0; i < 6; i++) begin
-      wait_cycles(300 + 37 * i);
-      core_reset_pulse(real'(CORE_RESET_CYCLES) * core_period);
-      watch_holdoff("core reset in traffic");
-      while (cycle < holdoff_end_min + 400) @(core_tick);
-    end
+    random_resets(count, cfg);
     traffic_stop = 1'b1;
     drain(20000);
     check_counters();
+    default_profile();
+  endtask
 
-    // ring resets alone in mid-traffic, with the core on values that equal the defaults
-    cfg = cfg_default();
-    cfg.holdoff = 16'd1;
-    reconfigure(cfg);
+  // rewrites of HOLDOFF while a hold-off runs, after both resets in traffic
+  task automatic holdoff_rewrites();
+    cfg_t cfg;
+    logic [31:0] value;
+    int serial;
+    longint latest;
+
+    // both resets together in mid-traffic: defaults, a long hold-off, old completions dropped
+    ring_noise_pct = 30;
     traffic_stop = 1'b0;
     fork
       traffic(1 << 30);
     join_none
-    for (int i = 0; i < 4; i++) begin
-      wait_cycles(200 + 53 * i);
-      fork
-        ring_reset_pulse(RING_RESET_NS);
-      join_none
-      wait_ring_cycles(1);
-      ring_access(RING_WRITE, {6'd0, REG_QUOTA0}, 32'd5, 1'b1, value, dropped);
-      if (!dropped) fail("ring write during the ring reset was answered");
-      wait_ring_cycles(6);
-      expect_register(REG_QUOTA0, {21'd0, QUOTA_DEFAULT});
-      expect_register(REG_HOLDOFF, {16'd0, HOLDOFF_DEFAULT});
-      wait_config_loaded();
-      ring_write(REG_HOLDOFF, 32'd1);
-    end
-    traffic_stop = 1'b1;
-    drain(20000);
-    check_counters();
-
-    // both resets together in mid-traffic at their minimum: defaults, a long hold-off, old completions dropped
-    traffic_stop = 1'b0;
-    fork
-      traffic(1 << 30);
-    join_none
-    wait_cycles(300);
+    wait_cycles(random_range(100, 500));
     both_reset_pulse();
     watch_holdoff("both resets");
     wait_cycles(1000);
@@ -2685,16 +2893,192 @@ module cormorant_trm_tb;
     serial = new_request(random_domain(), 64, 0);
     wait_granted(serial, 100, "after a HOLDOFF write that follows the hold-off");
     drain(4000);
+  endtask
 
-    // a core reset with the short hold-off written, and traffic completes again
+  task automatic test_resets();
+    cfg_t cfg;
     cfg = base_config();
     cfg.holdoff = 16'd1;
     cfg.order_en = 8'h0c;
+    for (int d = 0; d < DOMAINS; d++) cfg.quota[d] = 11'd24;
+    host_ready_pct = 100;
+    ring_noise_pct = 0;
+    resets_power_up();
+    resets_configured(cfg);
+    case_tag_alias();
+    resets_in_traffic(9);
+    holdoff_rewrites();
+
+    // a core reset with the short hold-off written, and traffic completes again
     write_config(cfg);
     core_reset_pulse(real'(CORE_RESET_CYCLES) * core_period);
     watch_holdoff("core reset after both");
     traffic_stop = 1'b0;
     traffic(120);
+    finish_test();
+  endtask
+
+  // Sweeps. Each step starts from both resets at one phase of clk_ring and of the core clock and repeats the same
+  // ring writes, so both configuration and status transfers run exactly as in the step before, and the reset
+  // under test meets them one cycle later. A transfer takes about 70 ns, and every sweep covers 80 ns.
+  localparam real SWEEP_SPAN_NS = 80.0;
+  localparam real SWEEP_CORE_NS = 200.0;
+  real sweep_origin;
+
+  function automatic cfg_t sweep_config(input int step);
+    cfg_t cfg;
+    cfg = cfg_default();
+    cfg.bus = 8'h21 + 8'(step);
+    cfg.device = 5'(step);
+    cfg.holdoff = 16'd0;
+    for (int d = 0; d < DOMAINS; d++) cfg.func_map[d] = 3'(3 * d + step);
+    return cfg;
+  endfunction
+
+  // keeps a reset edge clear of the sampling point and the drive time of the core clock
+  task automatic clear_of_core_edge();
+    real gap;
+    gap = next_rise($realtime, rate_sel ? phase_b : phase_a, core_period) - $realtime;
+    if (gap < 3.0 * SAMPLE_NS || gap > core_period - DRIVE_NS - 3.0 * SAMPLE_NS) #(0.3);
+  endtask
+
+  // the anchor: both resets, BRIDGE, FUNC_MAP and HOLDOFF, and the core released and loaded
+  task automatic sweep_anchor(input int step);
+    real anchor;
+    cfg_t cfg;
+    do @(ring_tick); while (ring_cycle % 8 != 0);
+    @(core_tick);
+    #(0.3);
+    anchor = $realtime;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    both_reset_model();
+    #(RING_RESET_NS);
+    ring_rst_n = 1'b1;
+    cfg = sweep_config(step);
+    ring_write(REG_BRIDGE, {19'd0, cfg.device, cfg.bus});
+    ring_write(REG_FUNC_MAP, {8'd0, cfg.func_map});
+    ring_write(REG_HOLDOFF, {16'd0, cfg.holdoff});
+    #(anchor + SWEEP_CORE_NS - $realtime);
+    core_rst_n = 1'b1;
+    core_release_model();
+    sweep_origin = anchor + SWEEP_CORE_NS + 250.0 * core_period + 30.0;
+    #(sweep_origin - 40.0 - $realtime);
+  endtask
+
+  // A core reset in every core cycle of a transfer. A FUNC_MAP write posted 20.5 ns ahead lands 1 to 11 ns
+  // before each reset, and the request of the first cycle must be granted on it.
+  task automatic sweep_core();
+    int steps;
+    int serial;
+    int written;
+    int sent_at;
+    real moment;
+    logic [31:0] value;
+    bit dropped;
+    cfg_t late;
+    steps = int'($ceil(SWEEP_SPAN_NS / core_period));
+    for (int step = 0; step < steps; step++) begin
+      sweep_anchor(step);
+      moment = sweep_origin + real'(step) * core_period;
+      #(moment - 20.5 - $realtime);
+      late = sweep_config(step + 1);
+      written = ring_post(RING_WRITE, {6'd0, REG_FUNC_MAP}, {8'd0, late.func_map}, 1'b0);
+      #(moment - $realtime);
+      core_reset_now(real'(CORE_RESET_CYCLES) * core_period);
+      serial = first_access_serial;
+      ring_wait(written, value, dropped, sent_at);
+      if (dropped) fail($sformatf("core reset sweep, step %0d: FUNC_MAP write dropped", step));
+      wait_done(serial, 800, $sformatf("core reset sweep, step %0d", step));
+    end
+    note($sformatf("core reset swept over %0d core cycles", steps));
+  endtask
+
+  // A ring reset in every ring cycle of a transfer. The readies stay up, no hold-off starts, and the core is on
+  // the defaults 20 ring cycles after the release.
+  task automatic sweep_ring();
+    int steps;
+    int serial;
+    logic [31:0] value;
+    steps = int'($ceil(SWEEP_SPAN_NS / CLK_RING_NS));
+    for (int step = 0; step < steps; step++) begin
+      sweep_anchor(step);
+      ready_hold = 1'b1;
+      config_window(cfg_default());
+      #(sweep_origin + real'(step) * CLK_RING_NS - $realtime);
+      clear_of_core_edge();
+      ring_reset_now(RING_RESET_NS, $sformatf("ring reset sweep, step %0d", step));
+      expect_register(REG_BRIDGE, 32'd0);
+      expect_register(REG_FUNC_MAP, 32'h00fa_c688);
+      config_window_close(ring_release_cycle);
+      ready_hold = 1'b0;
+      serial = new_request(random_domain(), 64, 0);
+      wait_granted(serial, 60, $sformatf("ring reset sweep, step %0d", step));
+      wait_done(serial, 600, $sformatf("ring reset sweep, step %0d", step));
+      wait_config_loaded();
+      ring_read(REG_STATUS, value);
+      if (value[1]) fail($sformatf("ring reset sweep, step %0d: a hold-off started", step));
+    end
+    note($sformatf("ring reset swept over %0d ring cycles", steps));
+  endtask
+
+  // both resets in every ring cycle of a transfer, each step a ring cycle and a core cycle after the one before
+  task automatic sweep_both();
+    int steps;
+    int serial;
+    longint latest;
+    steps = int'($ceil(SWEEP_SPAN_NS / CLK_RING_NS));
+    for (int step = 0; step < steps; step++) begin
+      sweep_anchor(step);
+      #(sweep_origin + real'(step) * (CLK_RING_NS + core_period) - $realtime);
+      clear_of_core_edge();
+      core_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      both_reset_model();
+      both_release();
+      serial = first_access_serial;
+      watch_holdoff($sformatf("both resets sweep, step %0d", step));
+      holdoff_write(16'd0, latest);
+      wait_holdoff_grant(latest, $sformatf("both resets sweep, step %0d", step));
+      wait_done(serial, 600, $sformatf("both resets sweep, step %0d", step));
+    end
+    note($sformatf("both resets swept over %0d ring cycles", steps));
+  endtask
+
+  task automatic sweeps();
+    ring_noise_pct = 0;
+    host_ready_pct = 100;
+    fab_req_ready_pct = 100;
+    fabric_gap_pct = 0;
+    set_latency(4, 12);
+    sweep_core();
+    check_counters();
+    sweep_ring();
+    sweep_both();
+    check_counters();
+    default_profile();
+  endtask
+
+  task automatic test_reset_sweep();
+    startup(base_config());
+    sweeps();
+    finish_test();
+  endtask
+
+  // the same on clk_b, where the minimum core reset is 6.4 ns
+  task automatic test_resets_reduced();
+    cfg_t cfg;
+    cfg = base_config();
+    cfg.holdoff = 16'd1;
+    cfg.order_en = 8'h30;
+    for (int d = 0; d < DOMAINS; d++) cfg.quota[d] = 11'd24;
+    host_ready_pct = 100;
+    ring_noise_pct = 0;
+    resets_power_up();
+    resets_configured(cfg);
+    case_tag_alias();
+    resets_in_traffic(6);
+    sweeps();
     finish_test();
   endtask
 
@@ -2722,6 +3106,12 @@ module cormorant_trm_tb;
     ready_early = 1'b0;
     xlat_ready_earliest = 0.0;
     release_cycle = 0;
+    ready_rise_cycle = -1;
+    ready_hold = 1'b0;
+    ring_release_cycle = 0;
+    cfg_mixed_until = -1;
+    xlat_paused = 1'b0;
+    fab_force = 0;
     relaxed_until = -1;
     tight_latched = 1'b0;
     slots_total = 0;
@@ -2770,6 +3160,7 @@ module cormorant_trm_tb;
     end
     ring_cfg = cfg_default();
     core_cfg = cfg_default();
+    core_cfg_old = cfg_default();
     default_profile();
   endfunction
 
@@ -2792,7 +3183,7 @@ module cormorant_trm_tb;
     rng = {seed, ~seed} ^ 64'h9e37_79b9_7f4a_7c15;
     if (rng == 64'd0) rng = 64'd1;
     for (int i = 0; i < 8; i++) void'(random32());
-    rate_sel = (test_name == "traffic_reduced");
+    rate_sel = (test_name == "traffic_reduced" || test_name == "resets_reduced");
     core_period = rate_sel ? CLK_B_NS : period_a;
     node_id = 2'(random32());
     ring_node_id = node_id;
@@ -2817,7 +3208,7 @@ module cormorant_trm_tb;
     ring_in_data = '0;
     $display("test %s, seed %0d, clk_a %0.3f ns, core clock %0.3f ns, ring node %0d", test_name, seed, period_a,
              core_period, node_id);
-    watchdog_ns = 150000.0;
+    watchdog_ns = (test_name == "reset_sweep" || test_name == "resets_reduced") ? 400000.0 : 150000.0;
     fork
       begin
         #(watchdog_ns);
@@ -2837,6 +3228,8 @@ module cormorant_trm_tb;
       "errors": test_errors();
       "limits": test_limits();
       "resets": test_resets();
+      "reset_sweep": test_reset_sweep();
+      "resets_reduced": test_resets_reduced();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
