@@ -24,7 +24,7 @@ The last column names the test or run that covers the row, not its result.
      - serious
      - No grant for ``HOLDOFF`` x 1024 core cycles after a core reset, and
        completions in that window are consumed and counted.
-     - ``test=resets``
+     - ``test=resets``, ``test=resets_reduced``
    * - DR-2
      - An ordered request's final completion waits in a slot, but its context
        is released at C3 and granted again, so its data is overwritten or the
@@ -74,8 +74,8 @@ The last column names the test or run that covers the row, not its result.
      - serious
      - Each mux resets to the input its select chooses. Readies stay low until
        the reset synchronizer has released and the selected enable is set.
-     - ``make switchover`` (record in ``runs/switchover.rst``) and
-       ``test=resets``
+     - ``make switchover`` (record in ``runs/switchover.rst``),
+       ``test=resets`` and ``test=resets_reduced``
    * - DR-8
      - With a single ready, a request at quota 0, or a 17-chunk ordered read
        under a slot limit of 16, blocks every domain.

@@ -601,14 +601,17 @@ the request low. A request that is already high when the reset ends is
 acknowledged without a capture, because it may have been loaded before writes
 made during the reset, or at power-up be a random state. ``cfg_valid`` rises
 with the first capture after a core reset, so every register written before the
-core reset ended is in effect from then on. After a core reset the core also
-keeps its status request low for 31 core cycles before it loads the status
-holding register again, because the ring node can still see the request of the
-aborted transfer and capture it.
+core reset ended is in effect from then on. After a reset of either side both
+handshakes restart together. The core holds its link state low until both
+resets have ended and then for 64 more core cycles, and the ring side idles
+while its synchronized copy of that state is low, so every synchronizer has
+emptied before the first request and a capture can never meet a reload of a
+holding register.
 
 One transfer takes two passes through each side's synchronizer and capture
 register, at most three edges each, which is 6 ring cycles and 6 core cycles,
-about 70 ns in either rate mode. A ring write waits at most one transfer for
+60 to 70 ns in either rate mode (60 ns measured by ``test=reset_sweep`` in fast
+mode). A ring write waits at most one transfer for
 the next load and is captured in the core about 35 ns after it. A status value
 is likewise at most one transfer old when the ring node captures it. Both delays
 are therefore about 11 ring cycles at most, and the testbench allows 20 ring
@@ -858,8 +861,8 @@ running, so the lengths must also cover the transfers.
   status holding register up to three ring edges (30 ns) after the request
   fell, and the core sees the resulting acknowledge three core edges later. The
   core reloads that register only after the reset, the two release edges and
-  the 31-cycle wait, at least 37 core cycles after the fall, which is 37 ns in
-  fast mode against 33 ns.
+  the 64-cycle link restart, at least 66 core cycles after the fall, which is
+  66 ns in fast mode against 33 ns.
 * A ring reset aborts a configuration transfer. The core can still capture the
   configuration holding register up to three core edges after the request fell
   (4.8 ns in reduced mode, 30 ns in shift mode). The ring node reloads it only
@@ -1253,8 +1256,15 @@ The self-checking testbench is written from this specification and
    * - ``test=limits``
      - quotas, slot limits, clamps, slot starvation
    * - ``test=resets``
-     - each reset alone and both together, in mid-traffic, at the minimum
-       length
+     - each reset alone and both together at the minimum length, at random
+       moments of random traffic, an access on every port in the first cycle
+       after each, a lost request's tag issued again after the next reset
+       (DR-1), and hold-off rewrites
+   * - ``test=reset_sweep``
+     - each reset, and both together, asserted in every core or ring cycle of
+       one configuration transfer
+   * - ``test=resets_reduced``
+     - the reset cases of ``test=resets`` and ``test=reset_sweep`` on ``clk_b``
 
 A separate script runs 100 rate switchovers at random phase, with resets at
 random phase in both rate modes, and writes the switchover record. It checks
