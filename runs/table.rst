@@ -69,3 +69,23 @@ macros and taps.
      - not run
      - not read
      - not read
+   * - sign-off build, clock tree and repair
+     - ``4f636c8``
+     - clock tree (flow mode, placement parasitics)
+     - +0.3
+     - 0
+     - met at the 5 ps margin, 9,638 hold buffers
+     - not run
+     - not run
+     - not read
+     - +5.1% in hold repair
+   * - sign-off build, global route and repair
+     - ``4f636c8``
+     - global route (flow mode, route parasitics)
+     - +0.8
+     - 0
+     - met at the 5 ps margin, 1,730 more hold buffers
+     - 0 on every layer (M2 40.8%, M3 41.2% of resources)
+     - not run
+     - not read
+     - +1.1% in hold repair
