@@ -17,11 +17,12 @@ full pass, from a clean clone of commit `4f636c8`, had reached detailed routing 
 written, so the routed-layout checks have no result yet. Figures below name their run and commit. Flat
 timing across a hierarchy does not apply: the block is one level.
 
-![placed layout](runs/layout_placed.png)
+![globally routed layout](runs/layout_grt.png)
 
-The picture is the placed database of the run named in `runs/table.rst` (macros dark, the notch at the
-northeast corner kept empty, context banks along the north edge of the west arm, the eight coalescing
-macros in the southwest and the two queue macros in the south arm).
+The picture is the globally routed database of the clean build of `4f636c8` (macros dark with their
+M5 grids, the notch at the northeast corner kept empty, context banks along the north edge of the west
+arm, the eight coalescing macros in the southwest and the two queue macros in the south arm), drawn
+by `scripts/layout_picture.py` from a DEF written out of that database.
 
 ## Targets and results
 
@@ -40,7 +41,7 @@ macros in the southwest and the two queue macros in the south arm).
 | skew and insertion delay | 80 ps, 350 ps at every corner | missed: 119 ps skew and 529 ps mean insertion at the slow corner on a working-tree tree with estimated parasitics | `runs/clock_tree.rst` |
 | scan | 16 core chains, chain 16 on `clk_ring` | 16 chains of 967 or 968 flip-flops and one of 461; shift simulated through all 17 on the placed netlist | `scripts/check_floorplan`, `scripts/scan_shift` |
 | equivalence, structure, crossings, gate simulation | pass | pass on the clock-tree netlist of the clean build | `signoff run --only function,logic` on `4_cts.odb` |
-| netlist against the RTL (`rtl`) | pass | fails: 2,875 register next states not shown equal, 4,268 RTL registers without a partner (the slot state machine is recoded by synthesis) | same run |
+| netlist against the RTL (`rtl`) | pass | fails: 2,875 register next states not shown equal, 4,268 RTL registers without a partner (bits of two-dimensional arrays such as `u_slot_ctl.state[29][0]`) | same run |
 | mutants | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20) | `make mutants` |
 | RTL coverage | 90% lines and branches | 99.6% of lines (1,281 of 1,286), 99.3% of branches (446 of 449); the error fold of `trm_cpl_merge` is one of the branches not reached | `make coverage` at `2b5c2c3`, in CI |
 | four-state reset | no unknown control output | none in fast and reduced mode | `make xcheck` |
@@ -61,8 +62,12 @@ macros in the southwest and the two queue macros in the south arm).
 - Hold repair puts a buffer on most scan inputs (11,368 hold buffers in the clean build), because every
   `SI` is driven straight from the previous flip-flop's `QN`.
 - The `rtl` check fails on the clock-tree netlist while equivalence with the synthesized netlist
-  passes. Synthesis recodes the slot state machine, whose registers then have no partner; synthesis
-  without state machine recoding is the next step to tell a real difference from a matching gap.
+  passes and the bench passes on both netlists (gatesim). The RTL registers without a partner are bits
+  of two-dimensional arrays (`u_slot_ctl.state[29][0]` and 4,267 more), and the registers reported as
+  different are among those fed by them. A synthesis without state machine extraction
+  (`SYNTH_ARGS=-noabc -nofsm`) failed the same way (2,878 registers), so recoding is not the cause.
+  Keeping the array bits' names through synthesis is the next step; until then this is not shown to
+  be a naming gap rather than a real difference.
 - Known functional miss: when an error completion ends an ordered request whose chunk is partly in a
   slot and no spare slot is free, `trm_cpl_merge` folds the error into the open slot, and the flushed
   data completion carries the error completion's completer ID and pass-through bits instead of those
