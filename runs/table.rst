@@ -89,3 +89,13 @@ macros and taps.
      - not run
      - not read
      - +1.1% in hold repair
+   * - sign-off build, detailed route (stopped unfinished)
+     - ``4f636c8``
+     - detailed route, iteration 6
+     - not read
+     - not read
+     - not read
+     - none at global route
+     - 27,875 after iteration 0, 3,601, 2,646, 164, then 13 after iterations 4 and 5
+     - not read
+     - not read

@@ -13,8 +13,9 @@ functional miss (below) will need an RTL change, which reopens the freeze. The t
 twelve runs, with the mutant and coverage bars met, and all of them are in CI. The flow takes the design
 through scan stitching, the clock tree, global routing and detailed routing to GDS, and `make signoff` runs
 the flow, the hand-off views, the full `signoff` run and the project's own checks in one go. The first
-full pass, from a clean clone of commit `4f636c8`, had reached detailed routing when this README was
-written, so the routed-layout checks have no result yet. Figures below name their run and commit. Flat
+full pass, from a clean clone of commit `4f636c8`, was stopped in detailed routing with 13 routing
+violations left after its fifth iteration (27,875 after the first), so the routed-layout checks have no
+result yet. Figures below name their run and commit. Flat
 timing across a hierarchy does not apply: the block is one level.
 
 ![globally routed layout](runs/layout_grt.png)
@@ -47,15 +48,16 @@ by `scripts/layout_picture.py` from a DEF written out of that database.
 | four-state reset | no unknown control output | none in fast and reduced mode | `make xcheck` |
 | uncertainty, port budgets, derates | specification's | early sign-off `sdc` and `constrained` pass in all three modes | `make early` |
 | 100 switchovers, 500 ps minimum pulse | none under 500 ps, completions intact | shortest pulse 500.000 ps, 929 outstanding completions intact | `runs/switchover.rst` at `2b5c2c3` |
-| static IR drop | 3% per rail | not measured | routed layout not finished |
+| static IR drop | 3% per rail | not measured | routing not finished |
 | signals on M1 to M7 | M7 top | global route uses M2 to M7, no overflow | clean build of `4f636c8` |
-| sign-off in every mode on one layout | SIGNOFF PASS | not run to the end | routed layout not finished |
+| sign-off in every mode on one layout | SIGNOFF PASS | not run | routing not finished |
 
 ## Open items
 
-- The first full pass has not finished detailed routing, so fill, GDS, hand-off views, the full
-  `signoff` run (timing at every corner, power, IR, DRC, LVS) and the post-route own checks have no
-  result. Nothing is yet in `signoff/pending`, because no full run has produced its failures.
+- The first full pass was stopped in detailed routing with 13 violations left (M2 to M4 spacing and
+  end-of-line), so fill, GDS, hand-off views, the full `signoff` run (timing at every corner, power,
+  IR, DRC, LVS) and the post-route own checks have no result. Detailed routing took 28 minutes for its
+  first iteration and about 6 minutes for each later one on 8 threads. Nothing is yet in `signoff/pending`, because no full run has produced its failures.
 - The clock tree misses both limits. The builder buffers the nets above and between the clock muxes and
   balances the gated branches with delay buffers (`runs/clock_tree.rst`). The planned fix is one tree
   below the test mux with every register behind one clock gate level.
