@@ -15,7 +15,7 @@ through scan stitching, the clock tree, global routing and detailed routing to G
 the flow, the hand-off views, the full `signoff` run and the project's own checks in one go. The first
 full pass, from a clean clone of commit `4f636c8`, was stopped in detailed routing with 13 routing
 violations left after its fifth iteration (27,875 after the first), so the routed-layout checks have no
-result yet. Figures below name their run and commit. Flat
+result yet (`runs/full_pass.rst`). Figures below name their run and commit. Flat
 timing across a hierarchy does not apply: the block is one level.
 
 ![globally routed layout](runs/layout_grt.png)
