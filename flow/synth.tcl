@@ -2,6 +2,12 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Arrays written by index in a loop become memories with many write ports, which memory_share
+# merges into one wide word named after element 0. Mapped to registers first, each element
+# keeps its own name, so the layout's flip-flops match the RTL's registers.
+yosys proc
+memory_map
+opt_clean
 synth -flatten -run :fine {*}$::env(SYNTH_ARGS)
 
 # instances whose flip-flops stay out of the scan swap
@@ -23,7 +29,7 @@ delete t:\$print
 # SE is tied low here and moved to scan_en with the scan swap after floorplan.
 clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
-# flip-flops take the names of their RTL registers
+# flip-flops take the names of their RTL registers (yosys rename, imported as renames)
 renames -wire
 opt -purge
 
