@@ -561,6 +561,14 @@ reserved for the request are returned. For an ordered request all of this
 happens in its turn at the head of the queue, and the entry is then popped.
 Any data that the fabric sends with an error status is dropped.
 
+The error completion of an ordered request normally takes a slot of its own,
+from the request's reservation or from the free pool. When the open chunk used
+the request's last reservation and no free slot is left, it waits in that open
+slot behind the bytes instead. Every slot therefore keeps the pass-through
+header fields of an error completion apart from those of its bytes, so that
+the bytes still leave with the fields of the completion that supplied their
+last piece.
+
 The error completion's byte count is copied from the fabric completion, and its
 lower address is derived from it like any other completion's. The fabric port
 gives an error completion the byte count of the request's bytes not yet

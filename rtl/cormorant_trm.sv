@@ -245,6 +245,7 @@ module cormorant_trm
   logic header_has_data;
   logic [2:0] header_status;
   logic [63:0] header_passthrough;
+  logic [63:0] header_error_passthrough;
   logic header_ends_request;
 
   // from ordering queues

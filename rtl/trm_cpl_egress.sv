@@ -69,6 +69,7 @@ module trm_cpl_egress
   input  logic header_has_data,
   input  logic [2:0] header_status,
   input  logic [63:0] header_passthrough,
+  input  logic [63:0] header_error_passthrough,
   input  logic header_ends_request,
   output logic free_valid,
   output logic [4:0] free_slot_index,
@@ -455,7 +456,7 @@ module trm_cpl_egress
       source_status = header_status;
       source_requester = header_requester;
       source_tag = header_tag;
-      source_passthrough = header_passthrough;
+      source_passthrough = flight.error ? header_error_passthrough : header_passthrough;
       source_ctx = header_ctx;
       source_domain = header_domain;
       source_ordered = header_ordered;

@@ -202,7 +202,7 @@ module trm_cpl_merge
   // error completion
   // Bytes held in an open slot leave first with their own header, so the error takes a ring row
   // behind the slot, or another slot when ordered. Only when no slot is left is it folded into
-  // the open slot, whose bytes then carry the error's pass-through bits.
+  // the open slot, which keeps the error's pass-through bits apart from those of its bytes.
   assign error_open = error_beat & open_found;
   assign error_ring = error_beat & !open_found & !stage3_ordered;
   assign error_link = error_open & !stage3_ordered;

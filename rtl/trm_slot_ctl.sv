@@ -84,6 +84,7 @@ module trm_slot_ctl
   output logic header_has_data,
   output logic [2:0] header_status,
   output logic [63:0] header_passthrough,
+  output logic [63:0] header_error_passthrough,
   output logic header_ends_request
 );
 
@@ -107,6 +108,7 @@ module trm_slot_ctl
   logic error [SLOT_COUNT];
   logic [2:0] error_status [SLOT_COUNT];
   logic [63:0] passthrough [SLOT_COUNT];
+  logic [63:0] error_passthrough [SLOT_COUNT];
 
   logic [SLOT_COUNT-1:0] free_vector;
   logic free_any;
@@ -269,8 +271,14 @@ module trm_slot_ctl
         last[slot] <= command_end;
         has_data[slot] <= command_has_data;
       end
+      // An error keeps its pass-through bits apart, so that one folded into an open slot leaves
+      // those of the slot's bytes in place.
       if (command_valid & command_tail & command_select[slot]) begin
-        passthrough[slot] <= command_passthrough;
+        if (command_error) begin
+          error_passthrough[slot] <= command_passthrough;
+        end else begin
+          passthrough[slot] <= command_passthrough;
+        end
         ends_request[slot] <= command_ends_request;
         error[slot] <= command_error;
         error_status[slot] <= command_status;
@@ -312,6 +320,7 @@ module trm_slot_ctl
     header_has_data = 1'b0;
     header_status = '0;
     header_passthrough = '0;
+    header_error_passthrough = '0;
     header_ends_request = 1'b0;
     for (int slot = 0; slot < SLOT_COUNT; slot++) begin
       header_ctx = header_ctx | ({CTX_BITS{header_select[slot]}} & ctx[slot]);
@@ -325,6 +334,7 @@ module trm_slot_ctl
       header_has_data = header_has_data | (header_select[slot] & has_data[slot]);
       header_status = header_status | ({3{header_select[slot]}} & error_status[slot]);
       header_passthrough = header_passthrough | ({64{header_select[slot]}} & passthrough[slot]);
+      header_error_passthrough = header_error_passthrough | ({64{header_select[slot]}} & error_passthrough[slot]);
       header_ends_request = header_ends_request | (header_select[slot] & ends_request[slot]);
     end
   end

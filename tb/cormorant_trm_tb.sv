@@ -2344,6 +2344,39 @@ module cormorant_trm_tb;
     unpark(third);
     wait_done(third, 400, "ordered domain after an error");
 
+    // ordered errors with every slot in use
+    // Domain 5 reserves 16 and 11 chunks and domain 4 one chunk for each of two reads, which is all
+    // that ordered requests may hold, and an unordered piece opens the last slot. Both reads of domain
+    // 4 then end with an error after part of their chunk, the second while the first still waits.
+    first = new_request(5, 4096, 0);
+    second = new_request(5, 2816, 0);
+    shapes.delete();
+    shapes.push_back(new_request(4, 256, 0));
+    shapes.push_back(new_request(4, 256, 0));
+    shapes.push_back(new_request(1, 256, 0));
+    wait_granted(first, 300, "ordered errors with every slot in use");
+    wait_granted(second, 300, "ordered errors with every slot in use");
+    foreach (shapes[i]) wait_granted(shapes[i], 300, "ordered errors with every slot in use");
+    set_plan(shapes[0], '{piece(PIECE_DATA, 0, 64, 0, 64), piece(PIECE_ERROR, 64, 64, 3, 0)});
+    set_plan(shapes[1], '{piece(PIECE_DATA, 0, 252, 0, 252), piece(PIECE_ERROR, 252, 252, 5, 0)});
+    set_plan(shapes[2], '{piece(PIECE_DATA, 0, 64, 0, 64), piece(PIECE_DATA, 64, 256, 0, 192)});
+    fabric_script.push_back(shapes[2]);
+    script_all(shapes[1]);
+    script_all(shapes[0]);
+    wait_done(shapes[0], 800, "ordered errors with every slot in use");
+    wait_done(shapes[1], 800, "ordered errors with every slot in use");
+    for (int i = 0; i < 2; i++) begin
+      if (requests[shapes[i]].host_completions != 2)
+        fail($sformatf("ordered error with every slot in use gave %0d host completions",
+                       requests[shapes[i]].host_completions));
+    end
+    unpark(first);
+    unpark(second);
+    unpark(shapes[2]);
+    wait_done(first, 4000, "ordered errors with every slot in use");
+    wait_done(second, 4000, "ordered errors with every slot in use");
+    wait_done(shapes[2], 800, "ordered errors with every slot in use");
+
     // unordered errors: at the start, on a chunk edge, after part of a chunk with data, and duplicated
     shapes.delete();
     shapes.push_back(new_request(1, 512, 0));
