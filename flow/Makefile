@@ -4,8 +4,12 @@ BUILD = build/$(DESIGN)
 FLOW_CPUS ?= 7-14
 FLOW_THREADS ?= 8
 
-# the platform's config.mk overwrites DONT_USE_CELLS, so it goes on the command line
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+# The platform's config.mk overwrites DONT_USE_CELLS, so it goes on the command line. Its ban on
+# the weak *xp* cells is kept, except for the HB*xp67 delay cells, which mend a scan input's hold
+# with one cell where two or three buffers were needed.
+DONT_USE = *x1p*_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp25_ASAP7* *xp75_ASAP7* *xp2_ASAP7* \
+  INVxp67_ASAP7* AOI31xp67_ASAP7* OAI31xp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* \
+  SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
 ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk \

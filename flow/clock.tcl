@@ -35,10 +35,12 @@ proc clock_tree_root {net} {
   error "clock: tree deeper than 64 at [$net getName]"
 }
 
-# Each macro clock pin joins the leaf net of its old clock's tree that drives the nearest register,
-# so its arrival is that of the registers around it.
+# Each macro's clock pins hang on a buffer of their own, placed at the macro and driven from the
+# net above the nearest register leaf of their old clock's tree, so that the macro arrives with the
+# registers around it and its pin load and wire stay off the leaf.
 proc macro_clock_attach {detached} {
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
   set leaves [dict create]
   foreach net [$block getNets] {
     set driver [$net getFirstOutput]
@@ -47,8 +49,8 @@ proc macro_clock_attach {detached} {
     }
     set has_register 0
     foreach iterm [$net getITerms] {
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[[$iterm getMTerm] getName] eq "CLK" && ([string match SDF* $master] || [string match DFF* $master])} {
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "CLK" && ([string match SDF* $master_name] || [string match DFF* $master_name])} {
         set has_register 1
         break
       }
@@ -59,27 +61,122 @@ proc macro_clock_attach {detached} {
     dict lappend leaves [[clock_tree_root $net] getName] $net
   }
 
+  set buffers [dict create]
   foreach entry $detached {
     lassign $entry inst_name pin_name root_name
     set inst [$block findInst $inst_name]
     set iterm [$inst findITerm $pin_name]
     lassign [$iterm getAvgXY] found x y
-    if {![dict exists $leaves $root_name]} {
-      error "clock: no tree leaf below $root_name for $inst_name/$pin_name"
+    set key [list $inst_name $root_name]
+    if {![dict exists $buffers $key]} {
+      if {![dict exists $leaves $root_name]} {
+        error "clock: no tree leaf below $root_name for $inst_name/$pin_name"
+      }
+      set best ""
+      set best_distance 0
+      foreach net [dict get $leaves $root_name] {
+        set buffer [[$net getFirstOutput] getInst]
+        lassign [$buffer getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+      set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+      set name clkbuf_macro_[dict size $buffers]
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block ${name}_clk]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      dict set buffers $key $net
+      puts [format "clock: %s on %s below %s, whose leaf is %.1f um away" $inst_name $name [$parent getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
     }
-    set best ""
-    set best_distance 0
-    foreach net [dict get $leaves $root_name] {
-      set buffer [[$net getFirstOutput] getInst]
-      lassign [$buffer getLocation] bx by
-      set distance [expr {abs($bx - $x) + abs($by - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
+    $iterm connect [dict get $buffers $key]
+  }
+}
+
+# halves of a list of {iterm x y} along its longer side, down to groups within the limits
+proc clock_gate_groups {sinks max_sinks max_span} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $max_sinks && $width + $height <= $max_span} {
+    return [list $sinks]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clock_gate_groups [lrange $sorted 0 [expr {$half - 1}]] $max_sinks $max_span] \
+    [clock_gate_groups [lrange $sorted $half end] $max_sinks $max_span]]
+}
+
+# Every clock gate is copied until each copy drives one group of registers of at most max_sinks
+# within max_span um (half perimeter), and placed at its group's centre. The gates then form the
+# tree's last level, so gated and free registers sit at the same depth.
+proc clock_gate_split {master_name max_sinks max_span} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set span [expr {round($max_span * [$block getDbUnitsPerMicron])}]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set added 0
+  foreach gate $gates {
+    $gate swapMaster $master
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
       }
     }
-    $iterm connect $best
-    puts [format "clock: %s/%s on %s, %.1f um from its buffer" $inst_name $pin_name [$best getName] \
-      [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    if {![llength $sinks]} {
+      continue
+    }
+    set index 0
+    foreach group [clock_gate_groups $sinks $max_sinks $span] {
+      if {$index == 0} {
+        set inst $gate
+      } else {
+        set inst [odb::dbInst_create $block $master [$gate getName]_split$index]
+        foreach pin {CLK ENA SE} {
+          [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block [$output getName]_split$index]
+        $net setSigType CLOCK
+        [$inst findITerm GCLK] connect $net
+        foreach sink $group {
+          [lindex $sink 0] disconnect
+          [lindex $sink 0] connect $net
+        }
+        incr added
+      }
+      set x 0
+      set y 0
+      foreach sink $group {
+        set x [expr {$x + [lindex $sink 1]}]
+        set y [expr {$y + [lindex $sink 2]}]
+      }
+      $inst setLocation [expr {round($x / [llength $group])}] [expr {round($y / [llength $group])}]
+      $inst setPlacementStatus PLACED
+      incr index
+    }
   }
+  puts "clock: [llength $gates] clock gates, $added copies added"
 }

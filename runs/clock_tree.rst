@@ -61,3 +61,77 @@ fast corner the clock-to-output of ``SDFHx1`` barely covers the hold time, the
 not buffer. At 5 ps it inserted 10,375 hold buffers (+5.3% cell area) and left
 -9.6 ps against that margin. The clean sign-off build inserted its own count,
 given in its run record.
+
+Trials on one placement
+-----------------------
+
+Four clock tree runs were made on one placement of the working tree at
+``3eaa02b`` (the netlist of the first full pass), each read by the checks of
+``scripts/clock_tree`` with placement parasitics in place of extracted ones, in
+fast mode at the slow corner. Insertion is the mean over registers and macro
+clock pins; skew is over the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - mean insertion (ps)
+     - skew (ps)
+     - hold cells after repair
+   * - first pass
+     - stock builder (figures of the first full pass)
+     - 529
+     - 119
+     - 9,638 ``BUFx2``
+   * - B
+     - roots listed: test mux output and ``clk_ring``, gate outputs
+     - 365.8
+     - 143.1
+     - not repaired
+   * - C
+     - B's roots without the gate outputs; every clock gate copied until
+       each copy drives at most 16 registers within 30 um; leaf clusters of
+       20 sinks within 25 um
+     - 342.3
+     - 82.7
+     - not repaired
+   * - D
+     - stock builder, ``HB*xp67`` delay cells allowed for repair
+     - not read
+     - not read
+     - 5,197 ``HB4xp67``
+   * - E
+     - C and D, macro clock pins on a buffer of their own, buffers on
+       ``clk_rate`` and ``clk_scan`` beside their drivers, full repair
+     - 328.2 (reduced 324.9)
+     - 59.5 (reduced 59.5)
+     - 2,183 ``HB4xp67``
+
+In B the builder split the core tree into one for the 184 clock gates (three
+levels) and one for the 4,448 free registers (five to six levels), and built an
+H-tree below each gate. Gates whose registers were spread across the die
+(up to 160 um) got five more levels, so gated registers arrived from 312 ps to
+455 ps. Copying the gates (C, 1,684 copies) put every register one level below
+a gate or a leaf buffer of the same tree, and the spread fell to 83 ps.
+
+The latest free register in C sat on a leaf of 115 fF whose load held the
+clock pins of two register files 40 um away, hung there by the macro step. In E
+each macro's pins get their own buffer from the net above that leaf. The rate
+mux drove the test mux's output gate, which the placer puts at the tree's
+centre, over 92 um with a slew of 106 ps (51 ps and 60 ps for the two gates at
+the slow corner); in E a buffer beside the rate mux drives that wire. At the
+typical corner two clock pins in E stayed over 60 ps, both synchronizers of the
+test mux on ``clk_scan``, which had no buffer in E and has one in the flow.
+
+Setup after repair in E was -0.14 ps and hold +2.73 ps against the flow's
+margin, with placement parasitics.
+
+The flow now does what E did (``flow/cts.tcl``, ``flow/clock.tcl``, and the
+cell list in ``flow/Makefile``). Its clock tree stage on a working-tree
+placement of ``d06bfeb`` (before the fold-case RTL change) read, with placement
+parasitics at the slow corner, a mean insertion of 323.8 ps and a skew of
+61.4 ps in fast mode, 319.9 ps and 61.4 ps in reduced mode; the slowest clock
+pin slew at the typical corner was 37.3 ps. Repair left setup at -2.65 ps and
+hold at +2.86 ps with 1,912 ``HB4xp67`` hold cells. These are estimates: the
+limits are judged on the routed layout by ``scripts/clock_tree``.
