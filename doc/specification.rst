@@ -1126,8 +1126,17 @@ The insertion delay target is 350 ps from the clock pin, and the skew target
 trunk along the corridor at about 60 ps, and four buffer levels with the clock
 gate counted as one of them at about 210 ps, which is 335 ps. The tree below the
 test mux is common to both sources, so skew closes for both at once, and only
-the input paths to the rate mux differ. The macro clock pins hang on the
-register tree.
+the input paths to the rate mux differ.
+
+Each clock gate is copied in layout until every copy drives one group of at
+most 16 registers within 30 um, placed at the group's centre, so the gates form
+the tree's last level beside the leaf buffers and no gated branch needs a tree
+of its own. The tree is built from the test mux output and from ``clk_ring``
+only, which keeps buffers off the nets above the muxes, where the muxes' own
+synchronizers sit. The wires from the rate mux and from ``clk_scan`` into the
+test mux's output gate, which stands at the tree's centre, each start with a
+buffer beside their driver. Each macro's clock pins hang on a buffer of their
+own, driven from the branch above the nearest register leaf.
 
 Threshold voltage mix
 ---------------------
