@@ -65,6 +65,9 @@ export SETUP_SLACK_MARGIN = 0
 # the metrics reports time every path twice per stage and are not read
 export SKIP_REPORT_METRICS = 1
 
+# global routing with less of M2 to M4
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt.tcl
+
 # detailed routing: ten iterations, then up to three rounds of route repair on
 # the nets that the router's report names
 export DETAILED_ROUTE_END_ITERATION = 10
@@ -89,5 +92,6 @@ $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(FLOW_DIR)/layout.tcl
 $(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/layout.tcl
 $(RESULTS_DIR)/3_3_place_gp.odb: $(FLOW_DIR)/stitch.tcl
 $(RESULTS_DIR)/4_1_cts.odb: $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/clock.tcl
+$(RESULTS_DIR)/5_1_grt.odb: $(FLOW_DIR)/grt.tcl
 $(RESULTS_DIR)/5_2_route.odb: $(FLOW_DIR)/route_repair.tcl
 endif

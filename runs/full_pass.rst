@@ -52,3 +52,68 @@ The same ``rtl`` check on a netlist synthesized with ``-nofsm`` failed with 2,87
 registers, so state machine recoding is not its cause. The unpartnered RTL
 registers are bits of two-dimensional arrays. Timing from extracted parasitics,
 power, drop, DRC and LVS were not run.
+
+Second full pass
+----------------
+
+``make signoff`` was started again in a clean clone of commit ``3eaa02b`` (the
+RTL of ``d9bcabd``) with an empty HOME, on eight cores, with detailed routing
+bounded at ten iterations and followed by up to three route repair rounds.
+Placement, the clock tree and global route gave the same figures as the first
+pass: setup +1.1 ps and 9,638 hold buffers after the clock tree, no overflow
+and 1,730 more hold buffers after global route (M2 41.2%, M3 42.4%).
+
+Detailed routing's first iteration took 71 minutes (9 h 13 min of CPU time on
+eight threads, 24.6 GB at its peak) and left 27,875 violations, most on M2::
+
+  Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+  CutSpcTbl            0      0      0      0      0    380      0    234      0
+  EOL                  0      0   1090      0    306      0    160      0     18
+  Metal Spacing       41      0    583      0   1755      0    510      0    246
+  Recheck             31      0   4925      0   3468      0    908      0    156
+  Short                0      1   2648    129    849     29    398     36    219
+  eolKeepOut           0      0   6477      0    948      0    819      0    102
+
+The second iteration had reached 20% after 28 minutes. At that rate the ten
+iterations, fill, the views and the sign-off run could not end within the
+working session, so the pass was stopped in the second iteration. Fill, GDS,
+the views, the sign-off run and the own post-route checks again have no result.
+Signal wire was 513 mm with 755,733 vias; M5 to M7 carried 110 mm of it.
+
+Global route with less of M2 to M4
+----------------------------------
+
+Because four fifths of those violations are on M2 and M3 while M5 to M7 held a
+fifth of the wire, global routing now takes half of M2, 40% of M3, 30% of M4
+and 15% of M5 to M7 off their capacity (``flow/grt.tcl``; the platform takes
+25% off every layer). On the clock tree database of the working tree at
+``425bdc5``, global routing alone (without pin access and repair) gave, in
+used tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - platform setting
+     - ``flow/grt.tcl``
+   * - M2
+     - 212,562 (39.8%)
+     - 160,410 (45.3%)
+   * - M3
+     - 336,914 (42.0%)
+     - 290,200 (47.3%)
+   * - M4
+     - 183,712 (29.7%)
+     - 205,444 (37.2%)
+   * - M5
+     - 88,541 (14.0%)
+     - 133,924 (18.8%)
+   * - M6
+     - 76,884 (16.9%)
+     - 105,215 (20.3%)
+   * - M7
+     - 10,662 (2.1%)
+     - 11,042 (1.9%)
+
+Both had no overflow, 657 mm of wire, and 564,575 and 600,670 vias. Its effect
+on detailed routing has not been measured yet.

@@ -99,3 +99,33 @@ macros and taps.
      - 27,875 after iteration 0, 3,601, 2,646, 164, then 13 after iterations 4 and 5
      - not read
      - not read
+   * - working tree with the fold-case fix, per-element register names, split clock gates and ``HB4xp67`` hold cells, placement
+     - ``425bdc5``
+     - detailed placement
+     - -31.3
+     - -179
+     - -6.0
+     - none (placement estimate)
+     - not run
+     - 54,151
+     - 10,116
+   * - same, clock tree and repair
+     - ``425bdc5``
+     - clock tree (flow mode, placement parasitics)
+     - +0.15
+     - 0
+     - met at the 5 ps margin, 2,116 hold cells
+     - not run
+     - not run
+     - not read
+     - not read
+   * - same, global route and repair
+     - ``425bdc5``
+     - global route (flow mode, route parasitics)
+     - not read
+     - not read
+     - met at the 5 ps margin, 255 more hold cells
+     - 0 on every layer (M2 40.3%, M3 42.3% of resources)
+     - not run
+     - not read
+     - not read
