@@ -80,6 +80,28 @@ working session, so the pass was stopped in the second iteration. Fill, GDS,
 the views, the sign-off run and the own post-route checks again have no result.
 Signal wire was 513 mm with 755,733 vias; M5 to M7 carried 110 mm of it.
 
+Detailed routing of the working tree
+------------------------------------
+
+Detailed routing of the working tree at ``425bdc5`` (global route with the
+platform's layer settings, 2,371 hold cells in place of 11,368 buffers) was
+started on eight threads with nothing else of size running beside it. Its
+first iteration took 34 minutes (4 h 13 min of CPU time, 24.0 GB at its peak)
+and left 27,502 violations::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+  CutSpcTbl            0      0      0      0    368      0     58      0
+  EOL                  0   1213      0    302      0    153      0      1
+  Metal Spacing       53    608      0   1400      0    154      0     11
+  Recheck             37   5410      0   3779      0    914      0    110
+  Short                0   2666    152    878     39    272     17     50
+  eolKeepOut           0   6999      0   1015      0    693      0     12
+
+The second full pass had run its first iteration beside clock tree trials,
+synthesis runs and bench sweeps on the other cores, and took twice the CPU
+time for the same work, so a full pass needs the machine to itself. This run
+was stopped with the working session, in a later iteration.
+
 Global route with less of M2 to M4
 ----------------------------------
 
