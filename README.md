@@ -10,7 +10,7 @@ in SystemVerilog, taken to layout in ASAP7 at 1.0 GHz.
 
 **Status.** Not signed off. The RTL is frozen at commit `d455d52`, which added a second set of
 pass-through bits to each coalescing slot so that an error folded into an open slot no longer
-overwrites those of the slot's data (the last known functional miss). The testbench passes all twelve
+overwrites those of the slot's data, the functional miss known in the earlier passes. The testbench passes all twelve
 runs with the mutant and coverage bars met, and all of them are in CI. The flow takes the design
 through scan stitching, the clock tree, global and detailed routing to GDS, and `make signoff` runs the
 flow, the hand-off views, the full `signoff` run and the project's own checks in one go.
