@@ -97,6 +97,7 @@ and left 27,502 violations::
   Short                0   2666    152    878     39    272     17     50
   eolKeepOut           0   6999      0   1015      0    693      0     12
 
+The second iteration took 38 minutes (4 h 41 min of CPU time) and left 3,385.
 The second full pass had run its first iteration beside clock tree trials,
 synthesis runs and bench sweeps on the other cores, and took twice the CPU
 time for the same work, so a full pass needs the machine to itself. This run

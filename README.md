@@ -66,7 +66,7 @@ by `scripts/layout_picture.py` from a DEF written out of that database.
 - `make signoff` has not run to its end (above). Detailed routing is the obstacle: 9 hours of CPU time
   for its first iteration on eight threads in the second pass, which shared the machine with other
   runs; alone, on the working tree at `425bdc5`, it took 34 minutes and 4 h 13 min and left 27,502
-  violations, again mostly on M2 and M3.
+  violations, again mostly on M2 and M3, and the second iteration took 38 minutes and left 3,385.
   The next pass starts from a clean clone of the current commit, with the new global routing
   settings, whose effect on detailed routing is not yet measured.
 - The clock tree figures are estimates at the clock tree stage. Skew and insertion on the routed
