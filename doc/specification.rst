@@ -154,6 +154,19 @@ the L covers ``1 - 0.45^2 = 0.7975`` of the box. The box is therefore about
 31,000 um2, or 176 x 176 um, and the notch is 79 x 79 um. The outline is
 recomputed from the first synthesis.
 
+The outline is fixed at the netlist of the RTL freeze (``OUTLINE_SIDE`` in the
+flow's settings), so that a later netlist change does not move the die. That
+netlist has 8,577 um2 of cells, 1,302 um2 more once the scan flip-flops replace
+plain ones, and 4,213 um2 of macros (two 256x64 context banks at 512 contexts and ten
+128x64 register files), 14,092 um2 in all. At 53%
+the core L needs 26,589 um2. With a core margin *m* of 1.08 um and a notch of
+0.45 of the side *s*, the core L is ``(s - 2m)^2 - (0.45 s)^2``; solving for
+26,589 um2 and rounding up to the 0.27 um layout grid gives *s* = 185.49 um, a
+box of 34,406.5 um2. The notch is 0.45 x 185.49 um rounded to the layout grid,
+83.43 um, so its south edge is at y = 102.06 um. Its west edge is moved to the
+nearest M1 and M3 track, x = 102.033 um (see Floorplan), and the core L is
+26,647 um2.
+
 
 Units
 =====
@@ -377,12 +390,30 @@ At 1024 contexts the bank is ``{w, s[0]}`` and the bank address is
 contexts the bank is *w* and the address is ``s[7:0]``. The tag names the way,
 so a lookup reads exactly one bank.
 
-An insert waits in a three-entry insert buffer until its bank has no lookup in a
+An insert waits in a five-entry insert buffer until its bank has no lookup in a
 cycle, and is then written. Lookups compare the buffer as well as the bank. Where the buffer holds an
 insert for the context, its newest entry takes the place of the bank word,
-which still holds the previous request's word (fault F3). Lookups are never
-stalled by inserts. A request leaves for the fabric only after its
-insert is in the buffer, so no completion can find its entry missing.
+which still holds the previous request's word (fault F3). The newest matching
+entry is chosen from registers, beside the bank read, and the bank word, the
+chosen entry and the registered word each have their own key compare, so the
+bank's read data passes one select and one 8-bit compare before the hit
+register. Lookups are never stalled by inserts. A request leaves for the fabric
+only after its insert is in the buffer, so no completion can find its entry
+missing.
+
+The depth follows from the grant rate. At 512 contexts there are two banks, and
+a lookup in a cycle leaves one bank to the inserts. Free contexts are granted
+lowest first, so after some reuse consecutive grants often fall on one bank,
+and while lookups keep reading that bank the inserts wait. The allocator sees
+the buffer's room one cycle late, so with a grant in flight it needs two free
+entries (``insert_room2``), and a buffer of *D* entries lets grants run back to
+back with at most *D* - 2 inserts waiting. With three entries grants stopped
+whenever two inserts waited, and ``test=limits`` gave 200 grants of one domain in 201 to 210
+cycles over seeds 1 to 30 (205 or more at seeds 3, 9, 11, 17, 18 and 21). In the
+bench's runs up to four inserts waited at once in a six-entry buffer. With four
+entries 9 of 40 seeds took 201 cycles; with five, all 40 took 200. The buffer
+adds two entries of 74 bits and no logic to the grant loop, which reads only the
+registered room flags.
 
 A lookup hits when all of the following hold:
 
@@ -916,12 +947,20 @@ high.
 Floorplan
 =========
 
-Coordinates are in um from the southwest corner of the bounding box
-(176 x 176). The notch is the square above and right of (97, 97), where the
-translation unit sits. The die is drawn as an L polygon if every step and check
-accepts it. Otherwise the die is the box, and the notch gets no rows, a hard
-placement blockage, routing obstructions on every layer and an L-shaped LEF
-abstract.
+Coordinates are in um from the southwest corner of the bounding box. The plan
+took a box of 176 x 176 with the notch above and right of (97, 97); as built
+(Outline), the box is 185.49 x 185.49 and the notch, where the translation unit
+sits, lies above y = 102.06 and right of x = 102.033. The die is the box, and the
+notch gets no rows (they stop one core margin short of it), a hard placement
+blockage, routing obstructions on every layer and an L-shaped LEF abstract.
+
+The obstructions' edges are placed against the routing tracks. The west edge
+is on an M1 and M3 track, so that the last open track west of it is 36 nm from
+the edge and a via there keeps its M2 end 22 nm from the obstruction, against
+the M2 spacing of 18 nm. With the edge 27 nm east of a track, as the plain
+0.45 fraction of the side gave, that track stayed open for M3 wires and a via
+on it left an M2 end 13 nm from the obstruction, which the router did not
+repair. The south edge is on a row boundary, where M2 and M4 have tracks.
 
 Regions follow the data flow.
 
@@ -1360,8 +1399,8 @@ translation unit may offer a request, the fabric may offer one completion, and
 every register of the request and completion pipelines moves. It holds the
 holding registers, the grant loop with its round-robin pointer, the
 outstanding counts, the two-stage free-context search with the offer, the
-generation count, the context table, the two-entry insert buffer, the
-registered entry, the lookup stages C1 to C3 with the forced miss of the final
+generation count, the context table, a two-entry insert buffer (five in the
+design), the registered entry, the lookup stages C1 to C3 with the forced miss of the final
 completion, slot reservation with P, slot_hold, placement, the order queue,
 the output sequencer and the release. It has only the stalls and bypasses
 that this specification states.

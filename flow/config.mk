@@ -38,6 +38,10 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export START_UTILIZATION = 53
+# The outline is fixed at the box that the starting utilization gave the netlist of the RTL
+# freeze (specification, Outline), so that a later netlist change does not move the die.
+# Leave it empty to size the box from the netlist at START_UTILIZATION instead.
+export OUTLINE_SIDE = 185.490
 export NOTCH_FRACTION = 0.45
 export OUTLINE_MARGIN = 1.08
 export SCAN_FLOP_CELL = SDFHx1_ASAP7_75t_R

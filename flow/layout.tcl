@@ -12,6 +12,26 @@ proc to_microns {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# the nearest track of a vertical layer to x, in microns; the tracks must exist
+proc vertical_track {layer_name x} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {$grid eq "NULL" || [$grid getNumGridPatternsX] == 0} {
+    error "no vertical tracks on $layer_name"
+  }
+  lassign [$grid getGridPatternX 0] origin count step
+  set dbu [$block getDbUnitsPerMicron]
+  set index [expr {round(($x * $dbu - $origin) / double($step))}]
+  return [to_microns [expr {$origin + $index * $step}]]
+}
+
+# The notch's west edge lies on a track of M1 and M3 (both on one 36 nm grid).
+# The track on the edge is then closed, and a via on the last open track west
+# of it keeps its M2 end 22 nm from the obstruction. An edge 27 nm east of a
+# track left that track open for M3 wires, and the M2 end of a via there 13 nm
+# from the obstruction, against a spacing of 18 nm. The south edge lies on a
+# row boundary, which is an M2 track and an M4 track.
 proc outline_geometry {} {
   set die [[ord::get_db_block] getDieArea]
   set side [to_microns [expr {[$die xMax] - [$die xMin]}]]
@@ -21,7 +41,7 @@ proc outline_geometry {} {
     side $side \
     notch $notch \
     margin $margin \
-    notch_x [expr {$side - $notch}] \
+    notch_x [vertical_track M3 [expr {$side - $notch}]] \
     notch_y [expr {$side - $notch}]]
 }
 

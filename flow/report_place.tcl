@@ -54,8 +54,9 @@ foreach inst [$block getInsts] {
 }
 set side [dict get $geometry side]
 set margin [dict get $geometry margin]
-set notch [dict get $geometry notch]
-set core_l [expr {($side - 2 * $margin) ** 2 - $notch ** 2}]
+set notch_width [expr {$side - [dict get $geometry notch_x]}]
+set notch_height [expr {$side - [dict get $geometry notch_y]}]
+set core_l [expr {($side - 2 * $margin) ** 2 - $notch_width * $notch_height}]
 puts $report "cells $cells (flip-flops $flops, scan $scan_flops, clock gates $gates, buffers $buffers, SLVT $slvt), taps and endcaps $physical"
 puts $report [format "cell area %.0f um2, macro area %.0f um2, core L %.0f um2, utilization %.1f%%" \
   $cell_area $macro_area $core_l [expr {100.0 * ($cell_area + $macro_area) / $core_l}]]

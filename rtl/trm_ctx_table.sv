@@ -35,8 +35,12 @@ module trm_ctx_table
   // tag bits between the way bit and the generation are never issued at 512
   // contexts, and the key doesn't hold them, so a tag that sets them must miss.
   localparam logic [TAG_BITS-1:0] TAG_UNUSED = (TAG_BITS'(1) << (TAG_BITS - GEN_BITS)) - (TAG_BITS'(1) << (SET_BITS + 1));
-  localparam int BUFFER_DEPTH = 3;
+  // five entries: with back-to-back grants, lookups on the inserts' banks keep
+  // up to three inserts waiting at once (the most in the bench's runs), and the
+  // room rule keeps one more entry free for the grant in flight.
+  localparam int BUFFER_DEPTH = 5;
   localparam int CANDIDATES = BUFFER_DEPTH + 1;
+  localparam int POSITION_BITS = $clog2(CANDIDATES + 1);
 
   // C1 hash, bank select and address
   logic [2:0] lookup_function;
@@ -177,11 +181,11 @@ module trm_ctx_table
     buffer_ctx_next = buffer_ctx;
     buffer_word_next = buffer_word;
     for (int k = 0; k < CANDIDATES; k++) begin
-      logic [1:0] position;
+      logic [POSITION_BITS-1:0] position;
       position = '0;
       for (int j = 0; j < CANDIDATES; j++) begin
         if (j < k) begin
-          position = position + 2'(candidate_keep[j]);
+          position = position + POSITION_BITS'(candidate_keep[j]);
         end
       end
       if (candidate_keep[k] && int'(position) < BUFFER_DEPTH) begin
@@ -269,10 +273,20 @@ module trm_ctx_table
     end
   end
 
-  // C2 bank read, buffer compare, key compare
+  // C2 bank read, buffer compare, key compare. The newest matching buffer
+  // entry is chosen from registers alone, beside the bank read, and each of
+  // the three sources has its own key compare, so the bank word passes one
+  // select and one compare.
   ctx_entry_t bank_word;
+  ctx_entry_t newest_word;
   ctx_entry_t c2_word;
   logic [BUFFER_DEPTH-1:0] buffer_match;
+  logic [BUFFER_DEPTH-1:0] buffer_newest;
+  logic buffer_hit;
+  logic bank_key_equal;
+  logic newest_key_equal;
+  logic repeat_key_equal;
+  logic c2_key_equal;
   logic c2_live;
   logic c2_hit;
 
@@ -284,21 +298,39 @@ module trm_ctx_table
     for (int e = 0; e < BUFFER_DEPTH; e++) begin
       buffer_match[e] = buffer_valid[e] & (buffer_ctx[e] == c2_ctx);
     end
-    c2_word = bank_word;
     for (int e = 0; e < BUFFER_DEPTH; e++) begin
-      if (buffer_match[e]) begin
-        c2_word = buffer_word[e];
+      logic younger;
+      younger = 1'b0;
+      for (int j = 0; j < BUFFER_DEPTH; j++) begin
+        if (j > e) begin
+          younger = younger | buffer_match[j];
+        end
       end
+      buffer_newest[e] = buffer_match[e] & ~younger;
+    end
+    buffer_hit = |buffer_match;
+    newest_word = '0;
+    for (int e = 0; e < BUFFER_DEPTH; e++) begin
+      newest_word = newest_word | (buffer_word[e] & {64{buffer_newest[e]}});
     end
     if (c2_repeat) begin
       c2_word = lookup_entry;
+    end else if (buffer_hit) begin
+      c2_word = newest_word;
+    end else begin
+      c2_word = bank_word;
     end
   end
+
+  assign bank_key_equal = bank_word.key == c2_key;
+  assign newest_key_equal = newest_word.key == c2_key;
+  assign repeat_key_equal = lookup_entry.key == c2_key;
+  assign c2_key_equal = c2_repeat ? repeat_key_equal : (buffer_hit ? newest_key_equal : bank_key_equal);
 
   // the final completion in C3 this cycle removes its context before the
   // live bit register shows it.
   assign c2_live = live[c2_ctx] & ~(final_valid & (final_ctx == c2_ctx));
-  assign c2_hit = c2_bridge & c2_live & (c2_word.key == c2_key);
+  assign c2_hit = c2_bridge & c2_live & c2_key_equal;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -62,8 +62,9 @@ if {$cells == 0} {
 set geometry [outline_geometry]
 set side [dict get $geometry side]
 set margin [dict get $geometry margin]
-set notch [dict get $geometry notch]
-set core_l [expr {($side - 2 * $margin) ** 2 - $notch ** 2}]
+set notch_width [expr {$side - [dict get $geometry notch_x]}]
+set notch_height [expr {$side - [dict get $geometry notch_y]}]
+set core_l [expr {($side - 2 * $margin) ** 2 - $notch_width * $notch_height}]
 if {$core_l <= 0} {
   error "outline of side $side um gives no core area"
 }
