@@ -95,7 +95,7 @@ export MAX_ROUTING_LAYER = M7
 ifneq ($(RESULTS_DIR),)
 $(RESULTS_DIR)/1_2_yosys.v: $(FLOW_DIR)/synth.tcl
 $(RESULTS_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/outline.tcl $(FLOW_DIR)/floorplan.tcl \
-  $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/layout.tcl
+  $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/layout.tcl $(FLOW_DIR)/pins.tcl
 $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(FLOW_DIR)/layout.tcl
 $(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/layout.tcl
 $(RESULTS_DIR)/3_3_place_gp.odb: $(FLOW_DIR)/stitch.tcl

@@ -88,14 +88,15 @@ place_edge [buses fab_req_valid fab_req_ready fab_req_hdr] west [expr {$notch_y 
 place_edge [buses fab_cpl_valid fab_cpl_ready fab_cpl_sop fab_cpl_eop fab_cpl_hdr] west \
   [expr {$notch_y + 0.45 * ($side - $notch_y) + 2.0}] [expr {$side - 2.0}]
 
-# south edge, west to east: host data in slice order under the coalescing columns, core clocks
-# and straps in the clock corridor, then host header and control under the south arm
+# south edge, west to east: host data in slice order, each half under the column of macro pairs
+# that holds its four slices (not under the gap between the columns), core clocks and straps in
+# the clock corridor, then host header and control under the south arm
 set slot_x [dict get $slots x]
-set slot_middle [expr {$slot_x + [dict get $slots width] / 2}]
+set pair_width [dict get $slots pair_width]
 set corridor_x [dict get $slots corridor_x]
 set host_data [bus host_cpl_data]
-place_edge [lrange $host_data 0 255] south $slot_x $slot_middle
-place_edge [lrange $host_data 256 511] south $slot_middle $corridor_x
+place_edge [lrange $host_data 0 255] south $slot_x [expr {$slot_x + $pair_width}]
+place_edge [lrange $host_data 256 511] south [expr {$corridor_x - $pair_width}] $corridor_x
 place_edge [buses core_rst_n rate_sel clk_b clk_a clk_scan] south [expr {$corridor_x + 1.0}] [expr {$notch_x - 1.0}]
 place_edge [buses host_cpl_valid host_cpl_ready host_cpl_sop host_cpl_eop host_cpl_domain host_cpl_hdr] south \
   [expr {$notch_x + 2.0}] [expr {$side - 10.0}]
