@@ -3,8 +3,8 @@ Cormorant-TRM integration notes
 ===============================
 
 ``cormorant_trm`` is a hard macro, one flat level, with an L-shaped outline.
-Its bounding box is about 176 x 176 um, and the 79 x 79 um notch at the
-northeast corner holds the address translation unit. The chip places four
+Its bounding box is 185.49 x 185.49 um, and the 83.43 x 83.43 um notch at
+the northeast corner holds the address translation unit. The chip places four
 instances, one per fabric egress port. The hand-off contains the GDS, an LEF
 abstract whose obstructions cover the L and leave the notch free, Liberty views,
 the netlist, SPEF, the SDC of each mode and the pin order. Timing in the Liberty views rests
@@ -15,33 +15,14 @@ Pins
 ====
 
 There are 1,772 signal pins, on M4 along the west and east edges and on M5
-along the north and south edges, in bit order.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 12 62
-
-   * - Edge
-     - Pins
-     - Contents, in order
-   * - West, 176 um
-     - 806
-     - from north to south: completion header and control, fabric request
-       port, completion data
-   * - South, 176 um
-     - 652
-     - host data in slice order under the coalescing block, host header and
-       control, then the core clocks, ``core_rst_n`` and ``rate_sel`` at the
-       clock corridor (x 85 to 97)
-   * - Notch, west and south edges
-     - 172
-     - translation unit request port
-   * - South arm, east edge
-     - 106
-     - ring input and output, ``ring_node_id``, ``clk_ring``, ``ring_rst_n``
-   * - North
-     - 36
-     - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+along the north and south edges, in bit order. The fabric ports are on the
+west edge, the host completions on the south edge under the coalescing block
+and the south arm, the translation unit's requests on the notch's west and
+south edges, the ring ports with ``clk_ring`` and ``ring_rst_n`` on the south
+arm's east edge, and the scan ports on the north edge. The core clocks,
+``core_rst_n`` and ``rate_sel`` sit on the south edge in the clock corridor,
+between the host data and the host header and control. The order of every pin
+is given in the section "Pin order" below.
 
 The supply pins VDD and VSS are the M9 straps. Signals use M1 to M7, so M8 and
 M9 above the block carry the block's own grid.
@@ -84,6 +65,8 @@ The chip clock tree must therefore deliver the partners' clocks aligned with
 the block's port registers. The block's insertion delay (target 350 ps from
 its clock pins, measured value in the README's results table) is part of the
 latency that the chip tree balances.
+
+.. include:: pin_order.rst
 
 
 Clocks

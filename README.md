@@ -129,6 +129,7 @@ core L is 26,649 um2.
 | `make signoff` | the flow to GDS, the views, the full sign-off run and the own checks (`scripts/signoff_all`); with `SIGNOFF_RECORD=1` the run writes `runs/signoff.csv` |
 | `make eco` | timing ECO on the routed database into `build/cormorant_trm_eco/`, from the views' SPEF (needs `make views`); does not yet get through detailed routing |
 | `scripts/signoff_summary REPORT --run TEXT` | a check table for `runs/` from a sign-off run's `report.json` |
+| `scripts/pin_order [--odb DB] [--lef LEF] [--rst FILE]` | the pin order of the routed database for the integration notes (`doc/pin_order.rst`), checked against the views' abstract and the specification's pin plan; fails on any difference |
 
 Tools: the `signoff` command installed on the machine is the project's sign-off and is required, as are
 Yosys (with `read_slang`), OpenROAD and the OpenROAD flow scripts (`FLOW_HOME`), the ASAP7 platform,
