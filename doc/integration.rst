@@ -69,6 +69,18 @@ latency that the chip tree balances.
 .. include:: pin_order.rst
 
 
+Timing
+======
+
+The block is signed off in the modes ``fast``, ``reduced`` and ``shift`` at the
+slow (SS, 0.63 V, 100 C), typical and fast (FF, 0.77 V, 0 C) corners, with 5%
+on-chip variation. Setup must be met at SS, and hold at SS and FF. The tables
+give the worst slack of each clock and of each group of ports in every mode and
+corner.
+
+.. include:: timing.rst
+
+
 Clocks
 ======
 

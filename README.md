@@ -129,6 +129,7 @@ core L is 26,649 um2.
 | `make signoff` | the flow to GDS, the views, the full sign-off run and the own checks (`scripts/signoff_all`); with `SIGNOFF_RECORD=1` the run writes `runs/signoff.csv` |
 | `make eco` | timing ECO on the routed database into `build/cormorant_trm_eco/`, from the views' SPEF (needs `make views`); does not yet get through detailed routing |
 | `scripts/signoff_summary REPORT --run TEXT` | a check table for `runs/` from a sign-off run's `report.json` |
+| `scripts/timing_tables [RUN] [--rst FILE] [--excerpts FOLDER]` | worst setup and hold slack of each clock and port group in every mode and corner from a sign-off run (`build/signoff/full`) for the integration notes (`doc/timing.rst`), and the three worst setup and hold paths of each mode as `runs/timing_MODE.txt`; fails on a missing report, section or unreadable line |
 | `scripts/pin_order [--odb DB] [--lef LEF] [--rst FILE]` | the pin order of the routed database for the integration notes (`doc/pin_order.rst`), checked against the views' abstract and the specification's pin plan; fails on any difference |
 
 Tools: the `signoff` command installed on the machine is the project's sign-off and is required, as are
