@@ -1293,6 +1293,14 @@ random phase in both rate modes, and writes the switchover record. It checks
 that no mux output pulse is shorter than 500 ps and that every outstanding
 completion returns intact.
 
+Each of the project's own checks on the layout is shown to catch a fault
+planted in a copy of the project and its build: the scan shift simulation a
+chain with one flip-flop bypassed, the clock tree check the clock gate and
+buffers above one register swapped to RVT, the switchover run clock mux
+requests that no longer wait for the other input's enable, and the cell share
+check cells swapped to SLVT until they make up 40%. The sign-off configuration
+lists these faults, and the sign-off run plants each one.
+
 
 Protocol models
 ===============

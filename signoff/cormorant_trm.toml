@@ -84,3 +84,31 @@ reason = "tag bit 9 is unused at 512 contexts (generation in bits 13 to 10, way 
 what = "constant_output"
 names = ["host_cpl_hdr[7]", "host_cpl_hdr[8]", "host_cpl_hdr[9]"]
 reason = "length bits 9 to 7 of a host completion, which carries at most 64 dwords"
+
+# planted faults of the own checks
+[[fault]]
+name = "broken_scan_chain"
+build = "openroad -no_init -no_splash -threads 1 -exit tests/faults/broken_scan_chain.tcl"
+needs = ["build/cormorant_trm/6_final.odb", "build/cormorant_trm/scan_chains.txt"]
+command = "scripts/scan_shift"
+says = "scan_shift: FAIL"
+
+[[fault]]
+name = "late_clock_register"
+build = "openroad -no_init -no_splash -threads 1 -exit tests/faults/late_clock_register.tcl"
+needs = ["build/cormorant_trm/6_final.odb"]
+command = "scripts/clock_tree"
+says = "limit 80 ps"
+
+[[fault]]
+name = "glitching_clock_mux"
+patch = "tests/faults/glitching_clock_mux.patch"
+command = "scripts/switchover --record build/switchover/record.rst"
+says = "pulse of"
+
+[[fault]]
+name = "slvt_swap"
+build = "openroad -no_init -no_splash -threads 1 -exit tests/faults/slvt_swap.tcl"
+needs = ["build/cormorant_trm/6_final.odb"]
+command = "scripts/cell_share"
+says = "cell_share: FAIL, SLVT"
