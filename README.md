@@ -27,13 +27,16 @@ the section "Open items" says: at the floorplan and clock tree stages, and in a 
 clean clone of `84074f6` that reached global route (setup +10.43 ps and hold +6.83 ps after the
 clock tree with 3,752 hold cells, no overflow), not yet at sign-off.
 
-![routed layout](runs/layout_final.png)
+![routed layout](runs/layout_readme.png)
 
-The picture is the routed and filled layout of that pass (macros dark with their M5 grids, the notch
-at the northeast corner kept empty, context banks along the north edge of the west arm, the eight
-coalescing macros in the southwest and the two queue macros in the south arm), drawn by
-`scripts/layout_picture.py` from its DEF. `runs/congestion_final.png` and `runs/ir_flow_final.png` are
-the flow's own congestion and drop maps of it.
+The picture is the routed layout of the third full pass, drawn by `scripts/layout_picture.py` in its
+readme mode from the pass's DEF: the standard-cell area in grey with the signal routing on M2 to M4,
+the macros coloured by unit (context banks along the north edge of the west arm, the eight
+coalescing macros in the southwest and the two queue macros in the south arm), the notch at the
+northeast corner kept free for the translation unit, and the pins as bars along the edges, coloured
+and named by interface. The power grid and the routing on M5 and above are left out.
+`runs/layout_final.png` shows every layer, and `runs/congestion_final.png` and
+`runs/ir_flow_final.png` are the flow's own congestion and drop maps of the same layout.
 
 The die is 185.49 um by 185.49 um (34,406.5 um2 as a box); the L covers 27,446.0 um2, of which the
 core L is 26,649 um2.
@@ -130,6 +133,7 @@ core L is 26,649 um2.
 | `make eco` | timing ECO on the routed database into `build/cormorant_trm_eco/`, from the views' SPEF (needs `make views`); does not yet get through detailed routing |
 | `scripts/signoff_summary REPORT --run TEXT` | a check table for `runs/` from a sign-off run's `report.json` |
 | `scripts/timing_tables [RUN] [--rst FILE] [--excerpts FOLDER]` | worst setup and hold slack of each clock and port group in every mode and corner from a sign-off run (`build/signoff/full`) for the integration notes (`doc/timing.rst`), and the three worst setup and hold paths of each mode as `runs/timing_MODE.txt`; fails on a missing report, section or unreadable line |
+| `klayout -zz -r scripts/layout_picture.py -rd def=DEF -rd png=PNG [-rd mode=readme]` | a picture of a placed or routed DEF; the readme mode draws the 800-pixel picture above (cells, macros by unit, notch, pins by interface, edge names) |
 | `scripts/pin_order [--odb DB] [--lef LEF] [--rst FILE]` | the pin order of the routed database for the integration notes (`doc/pin_order.rst`), checked against the views' abstract and the specification's pin plan; fails on any difference |
 
 Tools: the `signoff` command installed on the machine is the project's sign-off and is required, as are
