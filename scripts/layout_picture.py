@@ -1,7 +1,5 @@
 # picture of a placed or routed DEF for runs/, drawn by KLayout from the platform's LEFs
 # usage: klayout -zz -r scripts/layout_picture.py -rd def=DEF -rd png=PNG [-rd mode=readme] [-rd size=PIXELS]
-# The readme mode draws the standard-cell area, the macros by unit, the notch and the pins by
-# interface, each in a colour of its own and labelled, with the signal routing on M2 to M4 only.
 import glob
 import os
 import re

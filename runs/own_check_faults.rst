@@ -1,0 +1,76 @@
+Planted faults of the own checks
+================================
+
+Each fault that the sign-off configuration lists for the project's own checks
+was planted by hand in a copy of the project, with the routed database, chain
+file and DEF of the third full pass (``6_final.odb``, SHA-256
+``9f74b3c96d6c588b...``) in its build folder. Each check was then run on the
+faulted copy and on an unfaulted one. The whole sign-off run, and with it its
+``faults`` check, was not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 34 34
+
+   * - Fault
+     - Check
+     - Unfaulted
+     - Faulted
+   * - ``broken_scan_chain``
+     - scan shift
+     - pass, 17 chains, 17,854 flip-flops
+     - fail, chain 5 one flip-flop short and the pattern back after 1,086
+       cycles instead of 1,087
+   * - ``late_clock_register``
+     - clock tree
+     - fail as at sign-off, latest register 355.0 ps at the slow corner, skew
+       59.0 ps
+     - fail, latest register 414.5 ps and skew 118.6 ps at the slow corner
+   * - ``glitching_clock_mux``
+     - switchover
+     - pass, 100 switchovers, no error
+     - fail, 76 pulses under 500 ps, the shortest a 35.2 ps low pulse
+   * - ``slvt_swap``
+     - cell share
+     - pass, SLVT 5.4% of cells
+     - fail, SLVT 40.0% of cells
+
+The scan fault connects the scan input of the 103rd flip-flop of chain 5 to the
+net on the scan input of the 102nd, so the 102nd drops out of the chain.
+
+.. code-block:: text
+
+   FAIL 1 scan flip-flops are on no chain, such as u_req_ingress.entry_header[1282]$_DFF_P_
+   FAIL chain 5: 1086 flip-flops in the netlist, 1087 in the chain file
+   FAIL chain 5: 65 of 129 output bits wrong, the pattern returns after 1086 cycles, not inverted
+   scan_shift: FAIL, 3 problems (17 chains, 17854 flip-flops, seed 1, 126 s)
+
+The clock fault swaps the clock gate and the four buffers above
+``u_cpl_egress.current_data`` (``_82123_``, ``clkbuf_leaf_462_clk``,
+``clkbuf_6_9__f_clk``, ``clkbuf_4_2_0_clk`` and ``clkbuf_2_0_0_clk``) from SLVT
+to RVT, which clocks the registers below that clock gate about 60 ps later at
+the slow corner.
+The unfaulted layout already misses the insertion limit, so the fault is told
+apart by the skew limit, which only the faulted layout misses.
+
+.. code-block:: text
+
+   FAIL fast mode at the slow corner: skew 118.6 ps between u_cpl_rewrite.stage3_passthrough[47]$_DFF_P_/CLK and u_cpl_egress.current_row[0]$_DFF_P_/CLK, limit 80 ps
+   clock_tree: FAIL, 4 over the limits (6 mode and corner pairs, 342 s)
+
+The mux fault ties each request gate's second input to its select, so neither
+input waits for the other's enable to clear. After a change from reduced to
+fast mode both inputs pass together for a few cycles.
+
+.. code-block:: text
+
+   ERROR 1925.958 ns: rate mux output low pulse of 39.514 ps
+   ERROR 1925.958 ns: core clock low pulse of 39.514 ps
+   SWITCHOVER FAIL: 100 switchovers, 76 errors
+
+The SLVT fault swaps 20,590 RVT and LVT cells, in name order, for their SLVT
+twins, which brings 23,780 of the 59,449 cells to SLVT.
+
+The clock tree fault cannot pass the sign-off run's ``faults`` check until the
+unfaulted layout meets the insertion limit, because the check needs the command
+to pass on an unfaulted copy.

@@ -113,6 +113,12 @@ core L is 26,649 um2.
   is placed at the tree's centre, and a buffer beside the rate mux drives the wire to it.
 - The die grew with the fold-case fix (1,920 more flip-flops, core L 26,649 um2 against 24,950), and
   the cell count on the routed layout is 19% above the planned 50,000 (8% at placement).
+- `scripts/pin_order` finds the abstract in agreement with the routed database, but 87 host data
+  pins (`host_cpl_data[213]` to `[299]`) lie beyond the x span of the facing pair that holds their
+  slice, under the 10 um gap between the two columns of coalescing macros: the pin script spreads
+  each column's 256 bits over half the coalescing block (29.8 um) while a pair is 24.7 um wide.
+- The planted clock tree fault (`runs/own_check_faults.rst`) can pass the sign-off run's `faults`
+  check only once `scripts/clock_tree` passes on the unfaulted layout.
 - Model checking (`make model`) runs outside CI; what the two models leave out is listed in the
   specification, section "Protocol models".
 
