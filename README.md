@@ -117,7 +117,7 @@ core L is 26,649 um2.
   pins (`host_cpl_data[213]` to `[299]`) lie beyond the x span of the facing pair that holds their
   slice, under the 10 um gap between the two columns of coalescing macros: the pin script spreads
   each column's 256 bits over half the coalescing block (29.8 um) while a pair is 24.7 um wide.
-- The planted clock tree fault (`runs/own_check_faults.rst`) can pass the sign-off run's `faults`
+- The planted clock tree fault (run record "Planted faults of the own checks") can pass the sign-off run's `faults`
   check only once `scripts/clock_tree` passes on the unfaulted layout.
 - Model checking (`make model`) runs outside CI; what the two models leave out is listed in the
   specification, section "Protocol models".
