@@ -88,27 +88,27 @@ reason = "length bits 9 to 7 of a host completion, which carries at most 64 dwor
 # planted faults of the own checks
 [[fault]]
 name = "broken_scan_chain"
-build = "openroad -no_init -no_splash -threads 1 -exit tests/faults/broken_scan_chain.tcl"
+build = "openroad -no_init -no_splash -threads 1 -exit tests/cases/faults/broken_scan_chain.tcl"
 needs = ["build/cormorant_trm/6_final.odb", "build/cormorant_trm/scan_chains.txt"]
 command = "scripts/scan_shift"
 says = "scan_shift: FAIL"
 
 [[fault]]
 name = "late_clock_register"
-build = "openroad -no_init -no_splash -threads 1 -exit tests/faults/late_clock_register.tcl"
+build = "openroad -no_init -no_splash -threads 1 -exit tests/cases/faults/late_clock_register.tcl"
 needs = ["build/cormorant_trm/6_final.odb"]
 command = "scripts/clock_tree"
 says = "limit 80 ps"
 
 [[fault]]
 name = "glitching_clock_mux"
-patch = "tests/faults/glitching_clock_mux.patch"
+patch = "tests/cases/faults/glitching_clock_mux.patch"
 command = "scripts/switchover --record build/switchover/record.rst"
 says = "pulse of"
 
 [[fault]]
 name = "slvt_swap"
-build = "openroad -no_init -no_splash -threads 1 -exit tests/faults/slvt_swap.tcl"
+build = "openroad -no_init -no_splash -threads 1 -exit tests/cases/faults/slvt_swap.tcl"
 needs = ["build/cormorant_trm/6_final.odb"]
 command = "scripts/cell_share"
 says = "cell_share: FAIL, SLVT"
