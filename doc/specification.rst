@@ -164,8 +164,8 @@ the core L needs 26,589 um2. With a core margin *m* of 1.08 um and a notch of
 26,589 um2 and rounding up to the 0.27 um layout grid gives *s* = 185.49 um, a
 box of 34,406.5 um2. The notch is 0.45 x 185.49 um rounded to the layout grid,
 83.43 um, so its south edge is at y = 102.06 um. Its west edge is moved to the
-nearest M1 and M3 track, x = 102.033 um (see Floorplan), and the core L is
-26,647 um2.
+nearest M1 and M3 track, x = 102.069 um (see Floorplan), and the core L is
+26,650 um2.
 
 
 Units
@@ -950,7 +950,7 @@ Floorplan
 Coordinates are in um from the southwest corner of the bounding box. The plan
 took a box of 176 x 176 with the notch above and right of (97, 97); as built
 (Outline), the box is 185.49 x 185.49 and the notch, where the translation unit
-sits, lies above y = 102.06 and right of x = 102.033. The die is the box, and the
+sits, lies above y = 102.06 and right of x = 102.069. The die is the box, and the
 notch gets no rows (they stop one core margin short of it), a hard placement
 blockage, routing obstructions on every layer and an L-shaped LEF abstract.
 
