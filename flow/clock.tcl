@@ -180,3 +180,43 @@ proc clock_gate_split {master_name max_sinks max_span} {
   }
   puts "clock: [llength $gates] clock gates, $added copies added"
 }
+
+# The registers on a net that no clock gate drives are grouped as the gate copies are, at most
+# max_sinks within max_span um, and each group hangs on a buffer at its centre. Every register then
+# sits one cell below the tree's leaves, behind a gate copy or a group buffer.
+proc clock_register_groups {net_name master_name max_sinks max_span} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set span [expr {round($max_span * [$block getDbUnitsPerMicron])}]
+  set net [$block findNet $net_name]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set cell [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$cell isBlock] || [string match ICG* [$cell getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set index 0
+  foreach group [clock_gate_groups $sinks $max_sinks $span] {
+    set name clkbuf_group_$index
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set x 0
+    set y 0
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $output
+      set x [expr {$x + [lindex $sink 1]}]
+      set y [expr {$y + [lindex $sink 2]}]
+    }
+    $buffer setLocation [expr {round($x / [llength $group])}] [expr {round($y / [llength $group])}]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  puts "clock: [llength $sinks] registers on $net_name in $index groups"
+}
