@@ -35,12 +35,13 @@ proc clock_tree_root {net} {
   error "clock: tree deeper than 64 at [$net getName]"
 }
 
-# Each macro's clock pins hang on a buffer of their own, placed at the macro and driven from the
-# net above the nearest register leaf of their old clock's tree, so that the macro arrives with the
-# registers around it and its pin load and wire stay off the leaf.
+# Each macro's clock pins hang on a buffer of their own, placed at the macro. The nearest register
+# leaf of their old clock's tree is a group buffer or gate copy below a tree leaf, and the macro's
+# buffer is driven from the net above that tree leaf, so that it takes the leaf's place: the
+# macro's heavy pins then arrive with the registers around it, and their load stays off the leaf.
 proc macro_clock_attach {detached} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
   set leaves [dict create]
   foreach net [$block getNets] {
     set driver [$net getFirstOutput]
@@ -83,7 +84,8 @@ proc macro_clock_attach {detached} {
           set best_distance $distance
         }
       }
-      set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+      set tree_leaf [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+      set parent [[[[$tree_leaf getFirstOutput] getInst] findITerm A] getNet]
       set name clkbuf_macro_[dict size $buffers]
       set buffer [odb::dbInst_create $block $master $name]
       set net [odb::dbNet_create $block ${name}_clk]

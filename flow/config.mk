@@ -58,7 +58,7 @@ export CONSTRAINTS = $(SDC_FILE)
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL
 # The third full pass met both at these margins on estimated parasitics and missed them at
 # sign-off, by 8.4 ps of setup and 4.3 ps of hold; repair_design's slew fix left the SE pins of
 # clock gate copies 4% to 10% over at extraction.

@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
 set ::macro_clock_pins [macro_clock_detach]
 
 # clock gates in SLVT, one copy per local group of registers
-clock_gate_split ICGx3_ASAP7_75t_SL 16 30
+clock_gate_split ICGx4_ASAP7_75t_SL 16 30
 
 # Both muxes stand at the clock corridor's south end, centred on the core clock pins, so that the
 # wires from the pins to the rate mux and from there to the test mux stay short.
@@ -51,7 +51,7 @@ puts [format "clock: %d mux cells moved %.2f um east, to the clock pins" [llengt
 # centre of its loads, so the gate and the buffer are held in place while the tree is built.
 set test_output [$block findInst u_test_mux.u_output]
 set clock_net [[$test_output findITerm Y] getNet]
-set trunk [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] clkbuf_trunk]
+set trunk [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]] clkbuf_trunk]
 set trunk_net [odb::dbNet_create $block clk_trunk]
 $trunk_net setSigType CLOCK
 foreach iterm [$clock_net getITerms] {
@@ -85,9 +85,11 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets core_rst_n] \
 
 # The rate mux's synchronizer flip-flops hang on the clock ports; sign-off wants a tree between
 # every port and its registers (the third full pass failed its clocks check on these four), so
-# each pair gets a clock buffer of its own beside it.
+# each pair gets a clock buffer of its own beside it. The test mux's pair on the rate mux output
+# gets one too, which keeps their load off the rate mux's output gate on the tree's path.
 foreach {port sinks} {clk_a {u_rate_mux.u_sync0_first u_rate_mux.u_sync0_second}
-                      clk_b {u_rate_mux.u_sync1_first u_rate_mux.u_sync1_second}} {
+                      clk_b {u_rate_mux.u_sync1_first u_rate_mux.u_sync1_second}
+                      clk_rate {u_test_mux.u_sync0_first u_test_mux.u_sync0_second}} {
   set pins {}
   foreach sink $sinks {
     lappend pins [get_pins $sink/CLK]
