@@ -107,4 +107,4 @@ foreach inst [list $test_output $trunk] {
 # the nets above them alone. Its sinks on the trunk are the gate copies and group buffers only, so
 # it builds one tree with every register at the same depth.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 25 -clk_nets {clk_trunk clk_ring}]
+  -sink_clustering_size 16 -sink_clustering_max_diameter 25 -clk_nets {clk_trunk clk_ring}]
