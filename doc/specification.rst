@@ -1003,7 +1003,7 @@ Clock corridor
 --------------
 
 A corridor about 12 um wide and free of macros runs north from the core clock
-pins on the south edge, just east of the coalescing block (x 85 to 97), to the
+pins on the south edge, just east of the coalescing block (x 85 to 102), to the
 tree's first branch point near the centroid of the sinks. The two muxes sit at
 its south end. ``clk_a`` and ``clk_b`` enter side by side so that their paths to
 the rate mux match, and the trunk does not detour around the coalescing block.
@@ -1125,23 +1125,69 @@ Clock tree
 ----------
 
 The insertion delay target is 350 ps from the clock pin, and the skew target
-80 ps, in both functional modes. The plan is the SLVT muxes at about 65 ps, the
-trunk along the corridor at about 60 ps, and four buffer levels with the clock
-gate counted as one of them at about 210 ps, which is 335 ps. The tree below the
-test mux is common to both sources, so skew closes for both at once, and only
-the input paths to the rate mux differ.
+80 ps, in both functional modes. The tree below the test mux is common to both
+sources, so skew closes for both at once, and only the input paths to the rate
+mux differ.
 
-Each clock gate is copied in layout until every copy drives one group of at
-most 16 registers within 30 um, placed at the group's centre, so the gates form
-the tree's last level beside the leaf buffers and no gated branch needs a tree
-of its own. The tree is built from the test mux output and from ``clk_ring``
-only, which keeps buffers off the nets above the muxes, where the muxes' own
-synchronizers sit. The wires from the rate mux and from ``clk_scan`` into the
-test mux's output gate, which stands at the tree's centre, each start with a
-buffer beside their driver. The rate mux's synchronizer flip-flops on
-``clk_a`` and on ``clk_b`` hang on a small clock buffer per port, so that no
-register sits on a clock port with no tree between. Each macro's clock pins hang
-on a buffer of their own, driven from the branch above the nearest register leaf.
+Both muxes stand at the south end of the clock corridor, centred on the
+``clk_a``, ``clk_b`` and ``clk_scan`` pins. The test mux's output gate drives a
+trunk buffer beside it, and the trunk runs north along the corridor to the
+tree's root buffer at the centre of the sinks, near the corridor's north end.
+The gate and the trunk buffer are held in place while the tree is built,
+because the builder would otherwise move the gate to the centre of its loads.
+
+Every register sits one cell below a leaf of one tree. Each clock gate is
+copied until every copy drives one group of at most 16 registers within 30 um
+(half perimeter), placed at the group's centre. The registers that no gate
+drives are grouped in the same way, and each group hangs on a ``BUFx4f``, whose
+delay at such a load matches that of the gate copies (``ICGx4``). The builder
+therefore sees only gate copies and group buffers on the trunk, clusters them
+in groups of at most 16 within 25 um behind leaf buffers, and builds one H-tree
+above the leaves. The tree uses SLVT ``BUFx16f`` from the trunk to the leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Stage, latest register, fast mode at SS, late derate
+     - Delay (ps)
+     - Arrival (ps)
+   * - Clock pin and rate mux
+     - 44
+     - 44
+   * - Test mux
+     - 27
+     - 71
+   * - Trunk buffer, trunk wire and root buffer
+     - 67
+     - 138
+   * - Three tree levels
+     - 107
+     - 246
+   * - Leaf buffer
+     - 58
+     - 304
+   * - Gate copy or group buffer
+     - 40
+     - 344
+
+These are placement estimates of the clock tree stage. Taken midway between the
+early and late arrivals, as the insertion check measures it, the latest
+register arrives at 315 ps and the mean is 290 ps. The figures are from trial 4
+of the run record "Clock tree of the first full pass", section "Trials on the
+fourth pass's placement".
+
+Each macro's clock pins are taken off before the tree is built and hang on a
+buffer of their own at the macro. That buffer is driven from the net above the
+tree leaf nearest the macro, so that it takes a leaf's place and the macro's
+heavy clock pins arrive with the registers around it.
+
+The tree is built from the trunk and from ``clk_ring`` only, which keeps
+buffers off the nets above the muxes, where the muxes' own synchronizers sit.
+The synchronizers hang on small clock buffers of their own: the rate mux's on
+``clk_a`` and ``clk_b``, and the test mux's on the rate mux output and on
+``clk_scan``. No register then sits on a clock port with no tree between, and
+the rate mux's output gate drives only the test mux and one buffer.
 
 Threshold voltage mix
 ---------------------

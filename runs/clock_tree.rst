@@ -135,3 +135,144 @@ parasitics at the slow corner, a mean insertion of 323.8 ps and a skew of
 pin slew at the typical corner was 37.3 ps. Repair left setup at -2.65 ps and
 hold at +2.86 ps with 1,912 ``HB4xp67`` hold cells. These are estimates: the
 limits are judged on the routed layout by ``scripts/clock_tree``.
+
+Trials on the fourth pass's placement
+-------------------------------------
+
+The third full pass's routed layout failed ``scripts/clock_tree`` at the slow
+corner, its latest register at 355.0 ps in fast mode and 353.8 ps in reduced
+mode against 350 ps. Each trial below ran the flow's clock tree stage
+(``do-4_1_cts``, repair included, four threads) on the placed database of the
+fourth full pass (``3_place.odb`` of the clean clone of ``84074f6``), and was
+read with the checks of ``scripts/clock_tree`` on placement parasitics at the
+slow corner. The baseline is that pass's own clock tree database.
+
+The baseline tree had three parts. The builder took the 2,089 gate copies for
+sinks with an insertion delay and put them on a tree of their own, with
+clusters of four within 84 um, and hung the 4,597 free registers on a second
+tree behind ``clkbuf_regs_0_``. It also moved the test mux's output gate from
+the clock pins to the centre of its loads (88.8, 89.6), because it treats the
+driver of a clock net like a clock gate and places it at its sinks' centre. The
+rate mux then drove 88 um of wire to that gate through ``clkbuf_clk_rate``. The
+latest register in fast mode, with the late derate::
+
+   16.0   16.0 ^ clk_a (in)
+   24.4   40.5 ^ u_rate_mux.u_output/Y (AO22x2_ASAP7_75t_SL)
+   27.3   67.7 ^ clkbuf_clk_rate12497/Y (BUFx12_ASAP7_75t_SL)
+   54.7  122.4 ^ u_test_mux.u_output/Y (AO22x2_ASAP7_75t_SL)
+   32.8  155.3 ^ clkbuf_0_clk/Y (BUFx12_ASAP7_75t_SL)
+   ... four more tree levels ...
+   54.1  346.8 ^ clkbuf_leaf_122_clk/Y (BUFx12_ASAP7_75t_SL)
+   34.9  381.7 ^ _82140__split15/GCLK (ICGx3_ASAP7_75t_SL)
+
+Gated registers had six buffers and a gate below the test mux, free ones seven
+buffers, and the gate tree's leaves drove copies up to 84 um apart. Gated
+registers averaged 330.2 ps and free ones 320.2 ps.
+
+The changes, in trial order:
+
+1. The mux cells move to the corridor's south end, centred on the clock pins
+   (9.47 um east, x 93.7 to 100.4). A trunk buffer stands beside the test mux
+   output, and both are held while the tree is built. ``clkbuf_clk_rate`` is
+   gone. The free registers are grouped as the gate copies are (521 groups of
+   at most 16 within 30 um), each behind a ``BUFx4f``, and the tree is built
+   from the trunk's net alone. The builder then reported one tree::
+
+      [INFO CTS-0010]  Clock net "clk_trunk" has 2594 sinks.
+      [INFO CTS-0019]  Total number of sinks after clustering: 144.
+      [INFO CTS-0012]     Minimum number of buffers in the clock path: 5.
+      [INFO CTS-0013]     Maximum number of buffers in the clock path: 5.
+
+   The latest register's leaf drove 20 gate copies (46.9 fF) in 70.8 ps, and
+   the latest sink was a register file whose buffer drove its two clock pins
+   (50.4 fF) in 53.6 ps below a leaf.
+2. Leaf clusters of 10, gate copies as ``ICGx4`` and macro buffers one level
+   up. The 267 clusters gave the tree a fifth level (six buffers), which cost
+   more than the lighter leaves saved.
+3. Clusters of 20 again, with ``ICGx4`` and the macro buffers kept. The tree,
+   trunk and macro buffers are ``BUFx16f`` in place of ``BUFx12``: at SS with a
+   35 ps input slew it takes 30.5 ps at 32 fF and 35.4 ps at 48 fF, where
+   ``BUFx12`` takes 38.0 ps and 44.3 ps. The test mux's synchronizers on
+   ``clk_rate`` get a buffer of their own, which lowers the rate mux's load
+   from 3.7 fF to 3.3 fF.
+4. Leaf clusters of at most 16 (175 clusters), still five buffers in the path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - mean (ps)
+     - latest register (ps), fast / reduced
+     - skew (ps)
+     - clock pin slew at TT (ps)
+     - setup / hold after repair (ps)
+     - hold cells
+   * - baseline
+     - 327.6
+     - 355.9 / 352.5
+     - 61.9
+     - 35.0
+     - +10.43 / +6.83
+     - 3,752
+   * - 1
+     - 317.9
+     - 338.1 / 336.3
+     - 41.2
+     - 35.5
+     - +9.42 / +6.87
+     - 3,995
+   * - 2
+     - 322.9
+     - 347.4 / 346.1
+     - 44.8
+     - 32.8
+     - +10.09 / +6.86
+     - 2,493
+   * - 3
+     - 292.1
+     - 317.8 / 316.0
+     - 50.2
+     - 28.4
+     - +9.67 / +6.87
+     - 3,599
+   * - 4
+     - 290.2
+     - 315.1 / 313.8
+     - 47.9
+     - 28.4
+     - +12.12 / +6.87
+     - 3,511
+
+The mean counts registers and macro clock pins, the skew registers only, both
+in fast mode (reduced mode reads 1.3 to 3.4 ps earlier with the same skew).
+Clock pin slew is the worst register or macro clock pin at the typical corner.
+Setup and hold are the worst slacks after repair, which aims at margins of
+10 ps. The flow now does what trial 4 did.
+
+In trial 4 gated registers average 293.0 ps and free ones 282.3 ps, and every
+register sits seven cells below the test mux. The latest register path, with
+the late derate::
+
+   14.3   14.3 ^ clk_a (in)
+   29.4   43.7 ^ u_rate_mux.u_output/Y (AO22x2_ASAP7_75t_SL)
+   27.4   71.1 ^ u_test_mux.u_output/Y (AO22x2_ASAP7_75t_SL)
+   23.0   94.0 ^ clkbuf_trunk/Y (BUFx16f_ASAP7_75t_SL)
+   44.4  138.5 ^ clkbuf_0_clk_trunk/Y (BUFx16f_ASAP7_75t_SL)
+   27.4  165.8 ^ clkbuf_1_0_0_clk_trunk/Y (BUFx16f_ASAP7_75t_SL)
+   33.5  199.3 ^ clkbuf_2_1_0_clk_trunk/Y (BUFx16f_ASAP7_75t_SL)
+   46.6  245.9 ^ clkbuf_4_5_0_clk_trunk/Y (BUFx16f_ASAP7_75t_SL)
+   58.0  303.9 ^ clkbuf_leaf_100_clk_trunk/Y (BUFx16f_ASAP7_75t_SL)
+   38.2  342.1 ^ _82096__split10/GCLK (ICGx4_ASAP7_75t_SL)
+
+The trunk buffer stands at (97.0, 1.4) and the root at (89.2, 88.6), so the
+trunk lies inside the corridor for its whole length.
+
+Not yet seen: the routed layout and extracted parasitics. The clock tree stage
+on the working-tree placement of ``d06bfeb`` estimated a mean of 323.8 ps and a
+clock pin slew of 37.3 ps at the typical corner, and the third pass's routed
+layout read 319.6 ps and 58.5 ps, so the slew may rise by half once routed.
+Inside the tree, the heaviest branch of the fourth level drives 22 leaf
+buffers (79.2 fF), and those leaves' inputs read 76.5 ps at the typical corner
+(about 62 ps in the baseline tree). The ring clock's two root buffers, far from
+the ``clk_ring`` pin, read 152.6 ps and 144.6 ps at their inputs at the typical
+corner (136.9 ps and 130.2 ps in the baseline); that tree was not changed.
