@@ -35,12 +35,13 @@ proc clock_tree_root {net} {
   error "clock: tree deeper than 64 at [$net getName]"
 }
 
-# Each macro's clock pins hang on a buffer of their own, placed at the macro and driven from the
-# net above the nearest register leaf of their old clock's tree, so that the macro arrives with the
-# registers around it and its pin load and wire stay off the leaf.
+# Each macro's clock pins hang on a buffer of their own, placed at the macro. The nearest register
+# leaf of their old clock's tree is a group buffer or gate copy below a tree leaf, and the macro's
+# buffer is driven from the net above that tree leaf, so that it takes the leaf's place: the
+# macro's heavy pins then arrive with the registers around it, and their load stays off the leaf.
 proc macro_clock_attach {detached} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
   set leaves [dict create]
   foreach net [$block getNets] {
     set driver [$net getFirstOutput]
@@ -83,7 +84,8 @@ proc macro_clock_attach {detached} {
           set best_distance $distance
         }
       }
-      set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+      set tree_leaf [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+      set parent [[[[$tree_leaf getFirstOutput] getInst] findITerm A] getNet]
       set name clkbuf_macro_[dict size $buffers]
       set buffer [odb::dbInst_create $block $master $name]
       set net [odb::dbNet_create $block ${name}_clk]
@@ -179,4 +181,44 @@ proc clock_gate_split {master_name max_sinks max_span} {
     }
   }
   puts "clock: [llength $gates] clock gates, $added copies added"
+}
+
+# The registers on a net that no clock gate drives are grouped as the gate copies are, at most
+# max_sinks within max_span um, and each group hangs on a buffer at its centre. Every register then
+# sits one cell below the tree's leaves, behind a gate copy or a group buffer.
+proc clock_register_groups {net_name master_name max_sinks max_span} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set span [expr {round($max_span * [$block getDbUnitsPerMicron])}]
+  set net [$block findNet $net_name]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set cell [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$cell isBlock] || [string match ICG* [$cell getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set index 0
+  foreach group [clock_gate_groups $sinks $max_sinks $span] {
+    set name clkbuf_group_$index
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set x 0
+    set y 0
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $output
+      set x [expr {$x + [lindex $sink 1]}]
+      set y [expr {$y + [lindex $sink 2]}]
+    }
+    $buffer setLocation [expr {round($x / [llength $group])}] [expr {round($y / [llength $group])}]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  puts "clock: [llength $sinks] registers on $net_name in $index groups"
 }
