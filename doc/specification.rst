@@ -154,19 +154,6 @@ the L covers ``1 - 0.45^2 = 0.7975`` of the box. The box is therefore about
 31,000 um2, or 176 x 176 um, and the notch is 79 x 79 um. The outline is
 recomputed from the first synthesis.
 
-The outline is fixed at the netlist of the RTL freeze (``OUTLINE_SIDE`` in the
-flow's settings), so that a later netlist change does not move the die. That
-netlist has 8,577 um2 of cells, 1,302 um2 more once the scan flip-flops replace
-plain ones, and 4,213 um2 of macros (two 256x64 context banks at 512 contexts and ten
-128x64 register files), 14,092 um2 in all. At 53%
-the core L needs 26,589 um2. With a core margin *m* of 1.08 um and a notch of
-0.45 of the side *s*, the core L is ``(s - 2m)^2 - (0.45 s)^2``; solving for
-26,589 um2 and rounding up to the 0.27 um layout grid gives *s* = 185.49 um, a
-box of 34,406.5 um2. The notch is 0.45 x 185.49 um rounded to the layout grid,
-83.43 um, so its south edge is at y = 102.06 um. Its west edge is moved to the
-nearest M1 and M3 track, x = 102.069 um (see Floorplan), and the core L is
-26,650 um2.
-
 
 Units
 =====
@@ -390,30 +377,12 @@ At 1024 contexts the bank is ``{w, s[0]}`` and the bank address is
 contexts the bank is *w* and the address is ``s[7:0]``. The tag names the way,
 so a lookup reads exactly one bank.
 
-An insert waits in a five-entry insert buffer until its bank has no lookup in a
+An insert waits in a three-entry insert buffer until its bank has no lookup in a
 cycle, and is then written. Lookups compare the buffer as well as the bank. Where the buffer holds an
 insert for the context, its newest entry takes the place of the bank word,
-which still holds the previous request's word (fault F3). The newest matching
-entry is chosen from registers, beside the bank read, and the bank word, the
-chosen entry and the registered word each have their own key compare, so the
-bank's read data passes one select and one 8-bit compare before the hit
-register. Lookups are never stalled by inserts. A request leaves for the fabric
-only after its insert is in the buffer, so no completion can find its entry
-missing.
-
-The depth follows from the grant rate. At 512 contexts there are two banks, and
-a lookup in a cycle leaves one bank to the inserts. Free contexts are granted
-lowest first, so after some reuse consecutive grants often fall on one bank,
-and while lookups keep reading that bank the inserts wait. The allocator sees
-the buffer's room one cycle late, so with a grant in flight it needs two free
-entries (``insert_room2``), and a buffer of *D* entries lets grants run back to
-back with at most *D* - 2 inserts waiting. With three entries grants stopped
-whenever two inserts waited, and ``test=limits`` gave 200 grants of one domain in 201 to 210
-cycles over seeds 1 to 30 (205 or more at seeds 3, 9, 11, 17, 18 and 21). In the
-bench's runs up to four inserts waited at once in a six-entry buffer. With four
-entries 9 of 40 seeds took 201 cycles; with five, all 40 took 200. The buffer
-adds two entries of 74 bits and no logic to the grant loop, which reads only the
-registered room flags.
+which still holds the previous request's word (fault F3). Lookups are never
+stalled by inserts. A request leaves for the fabric only after its
+insert is in the buffer, so no completion can find its entry missing.
 
 A lookup hits when all of the following hold:
 
@@ -947,20 +916,12 @@ high.
 Floorplan
 =========
 
-Coordinates are in um from the southwest corner of the bounding box. The plan
-took a box of 176 x 176 with the notch above and right of (97, 97); as built
-(Outline), the box is 185.49 x 185.49 and the notch, where the translation unit
-sits, lies above y = 102.06 and right of x = 102.069. The die is the box, and the
-notch gets no rows (they stop one core margin short of it), a hard placement
-blockage, routing obstructions on every layer and an L-shaped LEF abstract.
-
-The obstructions' edges are placed against the routing tracks. The west edge
-is on an M1 and M3 track, so that the last open track west of it is 36 nm from
-the edge and a via there keeps its M2 end 22 nm from the obstruction, against
-the M2 spacing of 18 nm. With the edge 27 nm east of a track, as the plain
-0.45 fraction of the side gave, that track stayed open for M3 wires and a via
-on it left an M2 end 13 nm from the obstruction, which the router did not
-repair. The south edge is on a row boundary, where M2 and M4 have tracks.
+Coordinates are in um from the southwest corner of the bounding box
+(176 x 176). The notch is the square above and right of (97, 97), where the
+translation unit sits. The die is drawn as an L polygon if every step and check
+accepts it. Otherwise the die is the box, and the notch gets no rows, a hard
+placement blockage, routing obstructions on every layer and an L-shaped LEF
+abstract.
 
 Regions follow the data flow.
 
@@ -1042,7 +1003,7 @@ Clock corridor
 --------------
 
 A corridor about 12 um wide and free of macros runs north from the core clock
-pins on the south edge, just east of the coalescing block (x 85 to 102), to the
+pins on the south edge, just east of the coalescing block (x 85 to 97), to the
 tree's first branch point near the centroid of the sinks. The two muxes sit at
 its south end. ``clk_a`` and ``clk_b`` enter side by side so that their paths to
 the rate mux match, and the trunk does not detour around the coalescing block.
@@ -1164,69 +1125,23 @@ Clock tree
 ----------
 
 The insertion delay target is 350 ps from the clock pin, and the skew target
-80 ps, in both functional modes. The tree below the test mux is common to both
-sources, so skew closes for both at once, and only the input paths to the rate
-mux differ.
+80 ps, in both functional modes. The plan is the SLVT muxes at about 65 ps, the
+trunk along the corridor at about 60 ps, and four buffer levels with the clock
+gate counted as one of them at about 210 ps, which is 335 ps. The tree below the
+test mux is common to both sources, so skew closes for both at once, and only
+the input paths to the rate mux differ.
 
-Both muxes stand at the south end of the clock corridor, centred on the
-``clk_a``, ``clk_b`` and ``clk_scan`` pins. The test mux's output gate drives a
-trunk buffer beside it, and the trunk runs north along the corridor to the
-tree's root buffer at the centre of the sinks, near the corridor's north end.
-The gate and the trunk buffer are held in place while the tree is built,
-because the builder would otherwise move the gate to the centre of its loads.
-
-Every register sits one cell below a leaf of one tree. Each clock gate is
-copied until every copy drives one group of at most 16 registers within 30 um
-(half perimeter), placed at the group's centre. The registers that no gate
-drives are grouped in the same way, and each group hangs on a ``BUFx4f``, whose
-delay at such a load matches that of the gate copies (``ICGx4``). The builder
-therefore sees only gate copies and group buffers on the trunk, clusters them
-in groups of at most 16 within 25 um behind leaf buffers, and builds one H-tree
-above the leaves. The tree uses SLVT ``BUFx16f`` from the trunk to the leaves.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20 20
-
-   * - Stage, latest register, fast mode at SS, late derate
-     - Delay (ps)
-     - Arrival (ps)
-   * - Clock pin and rate mux
-     - 44
-     - 44
-   * - Test mux
-     - 27
-     - 71
-   * - Trunk buffer, trunk wire and root buffer
-     - 67
-     - 138
-   * - Three tree levels
-     - 107
-     - 246
-   * - Leaf buffer
-     - 58
-     - 304
-   * - Gate copy or group buffer
-     - 40
-     - 344
-
-These are placement estimates of the clock tree stage. Taken midway between the
-early and late arrivals, as the insertion check measures it, the latest
-register arrives at 315 ps and the mean is 290 ps. The figures are from trial 4
-of the run record "Clock tree of the first full pass", section "Trials on the
-fourth pass's placement".
-
-Each macro's clock pins are taken off before the tree is built and hang on a
-buffer of their own at the macro. That buffer is driven from the net above the
-tree leaf nearest the macro, so that it takes a leaf's place and the macro's
-heavy clock pins arrive with the registers around it.
-
-The tree is built from the trunk and from ``clk_ring`` only, which keeps
-buffers off the nets above the muxes, where the muxes' own synchronizers sit.
-The synchronizers hang on small clock buffers of their own: the rate mux's on
-``clk_a`` and ``clk_b``, and the test mux's on the rate mux output and on
-``clk_scan``. No register then sits on a clock port with no tree between, and
-the rate mux's output gate drives only the test mux and one buffer.
+Each clock gate is copied in layout until every copy drives one group of at
+most 16 registers within 30 um, placed at the group's centre, so the gates form
+the tree's last level beside the leaf buffers and no gated branch needs a tree
+of its own. The tree is built from the test mux output and from ``clk_ring``
+only, which keeps buffers off the nets above the muxes, where the muxes' own
+synchronizers sit. The wires from the rate mux and from ``clk_scan`` into the
+test mux's output gate, which stands at the tree's centre, each start with a
+buffer beside their driver. The rate mux's synchronizer flip-flops on
+``clk_a`` and on ``clk_b`` hang on a small clock buffer per port, so that no
+register sits on a clock port with no tree between. Each macro's clock pins hang
+on a buffer of their own, driven from the branch above the nearest register leaf.
 
 Threshold voltage mix
 ---------------------
@@ -1332,59 +1247,260 @@ check ownership, data, order and deadlock. ``make model`` runs them outside
 CI, and each counterexample becomes a testbench test.
 
 The self-checking testbench is written from this specification and
-"Cormorant-TRM interface". Its runs and the figures they print are listed below.
+"Cormorant-TRM interface". Its tests and the figures they print are listed
+below.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - Run
+   * - Test
      - Content
-   * - ``test=traffic_fast``, ``test=traffic_reduced``
+   * - ``traffic_fast``, ``traffic_reduced``
      - mixed traffic on ``clk_a`` and on ``clk_b``
-   * - ``test=workload``
+   * - ``workload``
      - sustained unordered 256-byte reads returned as 64-byte completions, with
        ``host_cpl_ready`` high, printing ``FIGURE cpl_rate_pct`` (fabric beats
        accepted per cycle over the window, in percent) and giving the activity
        for power
-   * - ``test=ordered``
+   * - ``ordered``
      - ordering, and ordered throughput compared with the slot bound
-   * - ``test=latency``
+   * - ``latency``
      - single uncontended completions, printing ``FIGURE cpl_latency_cycles``
        (cycles from header acceptance to header valid on the host port)
-   * - ``test=backtoback``
+   * - ``backtoback``
      - one domain granted on consecutive cycles, a nearly full table, a
        generation wrap
-   * - ``test=merge``
+   * - ``merge``
      - 64- and 128-byte splits, aligned and unaligned, ordered and unordered,
        and slot exhaustion
-   * - ``test=errors``
+   * - ``errors``
      - unexpected, duplicate and error completions, errors after partial data
-   * - ``test=limits``
-     - quotas, slot limits, clamps, slot starvation
-   * - ``test=resets``
+   * - ``limits``
+     - quotas, slot limits, clamps, slot starvation, and 200 grants of one
+       domain within 204 cycles beside domains at their quota
+   * - ``resets``
      - each reset alone and both together at the minimum length, at random
        moments of random traffic, an access on every port in the first cycle
        after each, a lost request's tag issued again after the next reset
        (DR-1), and hold-off rewrites
-   * - ``test=reset_sweep``
+   * - ``reset_sweep``
      - each reset, and both together, asserted in every core or ring cycle of
        one configuration transfer
-   * - ``test=resets_reduced``
-     - the reset cases of ``test=resets`` and ``test=reset_sweep`` on ``clk_b``
+   * - ``resets_reduced``
+     - the reset cases of ``resets`` and ``reset_sweep`` on ``clk_b``
 
 A separate script runs 100 rate switchovers at random phase, with resets at
 random phase in both rate modes, and writes the switchover record. It checks
 that no mux output pulse is shorter than 500 ps and that every outstanding
 completion returns intact.
 
-Each of the project's own checks on the layout is shown to catch a fault
-planted in a copy of the project and its build: the scan shift simulation a
-chain with one flip-flop bypassed, the clock tree check the clock gate and
-buffers above one register swapped to RVT, the switchover run clock mux
-requests that no longer wait for the other input's enable, and the cell share
-check cells swapped to SLVT until they make up 40%. The sign-off configuration
-lists these faults, and the sign-off run plants each one.
+Runs
+----
+
+Sign-off accepts at most twelve runs. A run names one test with ``+test=``,
+or several joined by ``+``, which then run in that order in one simulation.
+Each later test of a run starts with both resets, from the state that the test
+before it left, and draws the same random numbers as when it runs alone. Its
+checks are unchanged, its watchdog time is added to the run's, and the run
+fails if any of its tests fails. ``rate_sel`` is a strap, so the tests of one
+run share a rate mode. ``+seed=`` replaces the seed of every test of the run,
+which is otherwise derived from the test's name.
+
+The limits test also runs at seeds 3, 9 and 11, at which its grant check has
+failed (200 grants in 205 to 207 cycles), so that each of those seeds is a
+run of its own. The three runs that make room for them pair tests that
+already belong together: ``latency`` and ``backtoback`` are the two short
+directed tests of pipeline timing with every ready high, ``merge`` and
+``errors`` both place scripted completions into slots, and ``resets`` with
+``reset_sweep`` is the fast-mode counterpart of ``resets_reduced``. The
+second test of each pair starts from a configured, idle block rather than
+from the random power-up state, which the first test of the same run
+already covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 16 16
+
+   * - Run
+     - Tests
+     - Simulated (us)
+     - Time (s)
+   * - ``+test=traffic_fast``
+     - ``traffic_fast``
+     - 10
+     - 0.14
+   * - ``+test=traffic_reduced``
+     - ``traffic_reduced``
+     - 9
+     - 0.09
+   * - ``+test=workload``
+     - ``workload``
+     - 6
+     - 0.09
+   * - ``+test=ordered``
+     - ``ordered``
+     - 9
+     - 0.13
+   * - ``+test=latency+backtoback``
+     - ``latency``, then ``backtoback``
+     - 5
+     - 0.07
+   * - ``+test=merge+errors``
+     - ``merge``, then ``errors``
+     - 19
+     - 0.28
+   * - ``+test=limits``
+     - ``limits``
+     - 11
+     - 0.15
+   * - ``+test=limits +seed=3``
+     - ``limits`` at seed 3
+     - 11
+     - 0.12
+   * - ``+test=limits +seed=9``
+     - ``limits`` at seed 9
+     - 11
+     - 0.12
+   * - ``+test=limits +seed=11``
+     - ``limits`` at seed 11
+     - 11
+     - 0.12
+   * - ``+test=resets+reset_sweep``
+     - ``resets``, then ``reset_sweep``
+     - 101
+     - 1.02
+   * - ``+test=resets_reduced``
+     - ``resets_reduced``
+     - 85
+     - 0.57
+
+The times are the median of three runs of the Verilator build on one core of
+a loaded machine. The twelve runs take about 3 s together, well inside the
+40 s that sign-off allows for them.
+
+Mutants without a port difference
+---------------------------------
+
+Four mutants of the sign-off draw survive every run. For each, the signals
+that it changes and the cycles in which they differ are traced below, with the
+reason why no output of the block can show it, or shows only what
+"Cormorant-TRM interface" leaves free. Each was also simulated in a copy of the
+RTL in every run, with the ports compared cycle by cycle against the
+unchanged design. The first three acted in those runs (a busy bit set at a
+reset edge in 5 of the 12 runs, the changed reset value at every core reset,
+slot 7 released by the search up to 20 times in a run) and left every port
+unchanged in every cycle. The fourth moved some ordered completions, for
+example a chunk of ordered domain 3 one cycle earlier in the ordered test,
+and every check passed.
+
+**Reset term of the search's busy-bit set (``trm_tag_alloc``).** The mutant
+holds ``rst_n`` at 1 in ``set_row = rst_n & search_push & search_group``, so a
+busy bit can be set at an edge at which the core is in reset.
+
+1. ``rst_n`` comes from ``trm_reset_sync``. It falls with ``core_rst_n`` and
+   rises only after two core clock edges at which ``core_rst_n`` is high, so
+   every core reset contains at least two consecutive core edges at which
+   ``rst_n`` is sampled low.
+2. At the first of them ``found_any`` and ``found_index`` are cleared. The
+   design clears every busy bit, because the row and column clear terms are
+   forced by ``~rst_n``. The mutant may instead set the one bit that
+   ``search_push`` names.
+3. At the second edge ``found_any`` is 0, so ``search_push`` and every
+   ``set_row`` are 0 in both, and every busy bit is cleared in both.
+4. Between the two edges the busy bits feed only the first search stage,
+   whose results are registered in ``found_any`` and ``found_index``, and
+   those are reset again at the second edge. No other register and no output
+   reads a busy bit.
+5. From the second edge on both hold the same state, and with ``rst_n`` high
+   the mutated term equals the design's. Only a reset of one core edge would
+   show the mutant, and the synchronizer never produces one.
+
+**Reset value of ``lookup_ctx`` (``trm_ctx_table``).** The mutant resets
+``lookup_ctx`` to 16 instead of 0.
+
+1. ``lookup_ctx`` and ``lookup_hit`` are reset together and loaded together,
+   in the cycle after ``c2_valid``, that is two cycles after a first beat
+   (``sop``) is in C1. The beat registers of the completion pipeline are reset
+   with them, so a beat in C3 with ``beat_valid`` and ``beat_sop`` high always
+   finds its own lookup in ``lookup_ctx``. The reset value lasts until the
+   first ``sop`` beat taken after the reset reaches C3.
+2. ``final_ctx`` is used only with ``final_valid``, which needs such a beat
+   and ``lookup_hit``. ``current_ctx`` is loaded only from such a beat.
+3. ``stage3_ctx`` is loaded from ``lookup_ctx`` whenever ``beat_sop`` is high,
+   even with ``beat_valid`` low, so it may take the reset value. It is read
+   only while ``stage3_valid`` is high (slot commands, ring items and queue
+   completions are all qualified by the C4 beat), and then it was loaded in
+   the cycle before from a valid beat: from its own lookup, or from
+   ``current_ctx``.
+4. ``stage3_same_context`` compares ``stage3_ctx`` with ``lookup_ctx`` only
+   when the C4 beat writes or carries an error. That beat belongs to a
+   completion that hit, so its ``sop`` beat was looked up after the reset and
+   ``lookup_ctx`` no longer holds the reset value.
+5. Slot control compares ``lookup_ctx`` with the context of every open slot.
+   A reset frees every slot, and a slot opens only through a C4 data beat,
+   which again needs a looked-up ``sop`` beat. Until then no slot matches in
+   either, so the ``open_*`` results are equal.
+6. Hence every reader sees the same values in both, and no output differs.
+
+**Search release of slot 7 (``trm_slot_ctl``).** The mutant holds the
+search's select of slot 7 at 0 in ``queue_slow & queue_slow_select``. A chunk
+in slot 7 that the ordering queue's slot search releases then stays DONE
+instead of becoming QUEUED.
+
+1. The term matters only in a cycle in which ``queue_slow`` is high and the
+   search found slot 7, because at most one slot matches a search. The
+   release itself (the release queue entry and the advance of the head's next
+   chunk) is made by the ordering queue and is the same in both.
+2. Slot states DONE and QUEUED are read alike everywhere except in
+   ``search_select``. Allocation tests for FREE, the open-slot match and
+   the finish of an errored request for OPEN, and the egress reads the slot
+   through the release entry's slot number without its state.
+3. ``search_select`` acts on a slot only through ``queue_slow``, which needs
+   ``key_current``: the found context and chunk must be the head of that
+   domain and the head's next chunk. After the release of chunk *c* of
+   context *X*, that domain's next chunk is *c* + 1 and only grows until a new
+   head is installed, and no other domain's head can be *X*, because *X* is
+   busy and belongs to one request. Slot 7 can only match again once *X* is
+   granted again and is a head.
+4. The last row of slot 7 is committed to the host port register no later
+   than the request's last beat, since chunks leave in address order, and the
+   slot is freed at the next edge. The context is released one cycle after
+   the host takes the request's last beat, and is granted again only through
+   the free-context search after that. So slot 7 is FREE in both before *X*
+   can return, and the states are equal from then on.
+5. The RTL assertion that a freed slot was QUEUED fails on the mutant, but
+   assertions are not part of the mutated netlist, and the ports are the same.
+
+**Pick of the ordering queue's slot search (``trm_order_queue``).** The
+mutant holds candidate 7 at 1 in ``pick_valid = |candidates``, so a search
+starts in every cycle. With no candidate it searches domain
+``last_searched + 1`` and moves ``last_searched`` on.
+
+1. In a cycle with a candidate, ``pick_valid`` is 1 in both and the pick is
+   formed in the same way from the candidates and ``last_searched``. The
+   mutant differs in cycles without a candidate, where it adds a search and
+   moves ``last_searched``, which can change the candidate that a later pick
+   takes first.
+2. An added search releases a chunk only under ``key_current`` with a slot
+   found, which is the head's next chunk, already complete. That is a release
+   the design also makes, and the mutant makes it earlier. An added search
+   also blocks its domain from the pick for the two cycles it is in flight,
+   so a later release can come up to two cycles late. A miss clears the
+   domain's pending flag, but a completion seen in the same cycle sets it
+   again, as it does for the design's own searches, so no chunk is left
+   waiting.
+3. Every release is still the head's next chunk, in address order, and is
+   made once, so the order within a request and within an ordered domain is
+   unchanged. The fast release of a completion that arrives at the head, the
+   case of the 8-cycle latency, does not use the search.
+4. What differs at the ports is the cycle in which a chunk found by the
+   search leaves, and with it the interleaving of different domains at the
+   host port. "Cormorant-TRM interface" (section "Collisions") leaves the
+   order of different domains free and gives a latency only for the bypass
+   case, so a check of this difference would test a timing that the
+   interface does not state. Every test passes on the mutant, including the
+   order, data and count checks.
 
 
 Protocol models
@@ -1453,8 +1569,8 @@ translation unit may offer a request, the fabric may offer one completion, and
 every register of the request and completion pipelines moves. It holds the
 holding registers, the grant loop with its round-robin pointer, the
 outstanding counts, the two-stage free-context search with the offer, the
-generation count, the context table, a two-entry insert buffer (five in the
-design), the registered entry, the lookup stages C1 to C3 with the forced miss of the final
+generation count, the context table, the two-entry insert buffer, the
+registered entry, the lookup stages C1 to C3 with the forced miss of the final
 completion, slot reservation with P, slot_hold, placement, the order queue,
 the output sequencer and the release. It has only the stalls and bypasses
 that this specification states.

@@ -222,3 +222,75 @@ proc clock_register_groups {net_name master_name max_sinks max_span} {
   }
   puts "clock: [llength $sinks] registers on $net_name in $index groups"
 }
+
+# The input pins of a list of {iterm x y} on one net are grouped as the gate copies are, and each
+# group hangs on a buffer of the given cell at its centre, driven from that net. Returns the
+# buffers' input pins, as {iterm x y}.
+proc net_fanout_groups {net sinks master_name max_sinks max_span prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set span [expr {round($max_span * [$block getDbUnitsPerMicron])}]
+  set inputs {}
+  foreach group [clock_gate_groups $sinks $max_sinks $span] {
+    set name ${prefix}_$::net_fanout_index
+    incr ::net_fanout_index
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set x 0
+    set y 0
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $output
+      set x [expr {$x + [lindex $sink 1]}]
+      set y [expr {$y + [lindex $sink 2]}]
+    }
+    set x [expr {round($x / [llength $group])}]
+    set y [expr {round($y / [llength $group])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend inputs [list [$buffer findITerm A] $x $y]
+  }
+  return $inputs
+}
+
+# The gate copies' SE pins hang on the nets of the original gates, which the flow holds constant
+# (scan_mode is 0 in the flow's mode), and repair leaves nets held by case analysis alone. The
+# split makes those nets long and heavy: the fourth full pass read up to 400 ps at the SE pins at
+# sign-off against 320 ps. Each such net gets a tree of its own: the SE pins in groups of at most
+# 12 within 40 um behind a BUFx4, and those buffers in groups of at most 12 within 120 um behind
+# a BUFx8, so no net in the tree drives more than 12 pins.
+proc scan_enable_tree {} {
+  set block [ord::get_db_block]
+  set ::net_fanout_index 0
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm SE] getNet]
+      if {$net ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set pins 0
+  dict for {name net} $nets {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]
+          && [[$iterm getMTerm] getName] eq "SE"} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    incr pins [llength $sinks]
+    if {[llength $sinks] <= 12} {
+      continue
+    }
+    set inputs [net_fanout_groups $net $sinks BUFx4_ASAP7_75t_R 12 40 se_buffer]
+    if {[llength $inputs] > 12} {
+      net_fanout_groups $net $inputs BUFx8_ASAP7_75t_R 12 120 se_buffer
+    }
+  }
+  puts "clock: [dict size $nets] scan enable nets with $pins gate copy SE pins, $::net_fanout_index buffers added"
+}

@@ -63,11 +63,11 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL
-# The third full pass met both at these margins on estimated parasitics and missed them at
-# sign-off, by 8.4 ps of setup and 4.3 ps of hold; repair_design's slew fix left the SE pins of
-# clock gate copies 4% to 10% over at extraction.
+# Margins are the measured gap between the flow's estimate at global route and sign-off. The
+# fourth full pass left global route with setup +10.4 ps and hold +7.2 ps, and sign-off read
+# -15.3 ps (at clock gate copies' ENA pins) and +3.2 ps: gaps of 25.7 ps and 4.0 ps.
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 25
 export SLEW_MARGIN = 15
 
 # the metrics reports time every path twice per stage and are not read

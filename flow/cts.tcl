@@ -18,8 +18,10 @@ foreach inst [$block getInsts] {
 # Their clock pins are taken off here and hung on the register tree after it is built.
 set ::macro_clock_pins [macro_clock_detach]
 
-# clock gates in SLVT, one copy per local group of registers
+# clock gates in SLVT, one copy per local group of registers, and a buffer tree on the copies'
+# scan enable pins
 clock_gate_split ICGx4_ASAP7_75t_SL 16 30
+scan_enable_tree
 
 # Both muxes stand at the clock corridor's south end, centred on the core clock pins, so that the
 # wires from the pins to the rate mux and from there to the test mux stay short.

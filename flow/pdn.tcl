@@ -27,9 +27,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 # M8 straps lie in the gaps between the M6 pairs, so the M5 to M8 via stacks land on no M6 strap.
 # Each stack leaves an M6 pad as tall as the M8 strap is wide, and the deck allows M6 no more than
-# 640 nm across (M6.W.2): the third full pass's 1.6 um straps broke it at every stack. Straps of
-# 0.6 um at half the pitch keep the pads under the limit.
-add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 4.8 -pitch 10.8 -offset 2.7
+# 640 nm across (M6.W.2): the third full pass's 1.6 um straps broke it at every stack. Straps are
+# 0.6 um wide, and one pair lies in every gap (pitch 5.4 um): with one pair in every second gap
+# the fourth full pass read 3.2% of drop at the coalescing macros against 3%, and a grid trial on
+# its layout found M8 and the stacks below it to be most of that drop.
+add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 1.5 -pitch 5.4 -offset 1.9
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
