@@ -222,7 +222,7 @@ Ring ports
      - in
      - 2
      - static
-     - node number, selects the register window
+     - node number, selects the register window, stable while flits arrive
 
 Clocks, resets and straps
 -------------------------
@@ -270,7 +270,8 @@ Clocks, resets and straps
      - in
      - 1
      - strap
-     - 0 selects ``clk_a``, 1 selects ``clk_b``
+     - 0 selects ``clk_a``, 1 selects ``clk_b``, synchronized inside the
+       rate mux
 
 Test
 ----
@@ -292,7 +293,7 @@ Test
    * - ``scan_en``
      - in
      - 1
-     - ``clk_scan``
+     - ``clk_scan``, ``clk_ring``
      - shift enable of every chain, also opens the clock gates
    * - ``scan_in``
      - in
@@ -337,21 +338,60 @@ not interleaved with those of another, and valid may fall between beats.
 
 The ring has no back-pressure. A flit may arrive in every ``clk_ring`` cycle.
 
-While a reset is asserted, the ports behind it take no transfer.
-``xlat_req_ready``, ``fab_cpl_ready``, ``fab_req_valid`` and
-``host_cpl_valid`` are low from the moment ``core_rst_n`` falls, and
-``ring_out_valid`` is low from the moment ``ring_rst_n`` falls. After
-``core_rst_n`` rises, ``fab_cpl_ready`` rises within four core cycles, and
-``xlat_req_ready`` rises when the configuration has been loaded (``STATUS``
-bit 0), which takes at most 250 core cycles from the release of
-``core_rst_n`` while ``clk_ring`` runs at 100 MHz. A transfer is taken in the first cycle in which the ready is high. Ring flits sampled at
-the first three ``clk_ring`` edges after ``ring_rst_n`` rises may be dropped,
-and every flit from the fourth edge on is handled.
+Resets
+======
 
+Both resets must be asserted at power-up with the clocks running, because the
+clock muxes and the reset synchronizers have no defined state before.
 ``core_rst_n`` must be held low for at least 4 cycles of the selected core
 clock (4 ns in fast mode, 6.4 ns in reduced mode), and ``ring_rst_n`` for at
 least 4 ``clk_ring`` cycles (40 ns), with the clocks running. The derivation is
-in "Cormorant-TRM specification", section "Minimum lengths".
+in "Cormorant-TRM specification", section "Minimum lengths". ``rate_sel`` and
+``scan_mode`` must not change while ``core_rst_n`` is low.
+
+While a reset is asserted, the ports behind it take no transfer, and their
+inputs are ignored. The outputs behave as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Output
+     - While its reset is asserted
+     - After the release
+   * - ``xlat_req_ready``
+     - 0 from the fall of ``core_rst_n``
+     - rises once the configuration is loaded (``STATUS`` bit 0), at most
+       250 core cycles after ``core_rst_n`` rises when ``ring_rst_n`` is high
+       and ``clk_ring`` runs at 100 MHz
+   * - ``fab_cpl_ready``
+     - 0 from the fall of ``core_rst_n``
+     - rises within four core cycles of the rise of ``core_rst_n``
+   * - ``fab_req_valid``, ``host_cpl_valid``
+     - 0 from the fall of ``core_rst_n``
+     - 0 until a request is granted or a completion is sent
+   * - ``fab_req_hdr``, ``host_cpl_sop``, ``host_cpl_eop``,
+       ``host_cpl_domain``, ``host_cpl_hdr``, ``host_cpl_data``
+     - not reset, keep their value (unknown after power-up)
+     - meaningful only while the valid of their port is high
+   * - ``ring_out_valid``
+     - 0 from the fall of ``ring_rst_n``
+     - follows ``ring_in_valid`` one cycle later, see below
+   * - ``ring_out_cmd``, ``ring_out_addr``, ``ring_out_data``
+     - 0 from the first ``clk_ring`` edge of the reset
+     - meaningful only while ``ring_out_valid`` is high, and keep the last
+       flit's values while it is low
+   * - ``scan_out``
+     - not reset
+     - the last flip-flop of each chain in the netlist (0 in the RTL),
+       meaningful only in shift mode
+
+A transfer is taken in the first cycle in which the ready is high. Ring flits
+sampled at the first three ``clk_ring`` edges after ``ring_rst_n`` rises may be
+dropped, and every flit from the fourth edge on is handled. A reset of one
+domain does not change the outputs of the other. What each reset alone does to
+the configuration, the counters and the requests outstanding is given under
+"Configuration and status timing" and "Collisions" below.
 
 
 Request header
@@ -422,7 +462,7 @@ OHC-C word.
      - bytes of this completion are 4 x length, 0 = 1024 dwords
    * - 30
      - data present
-     - not used
+     - must be 1 on a successful completion, not used with an error status
    * - 45:32
      - tag
      - lookup
@@ -560,7 +600,8 @@ A completion misses when any of the following holds:
 * its function and tag name no outstanding request,
 * the final or error completion of that request has already been taken,
 * it arrives between a core reset and the end of the hold-off,
-* at 512 contexts, bit 9 of its tag is set.
+* at 512 contexts, bit 9 of its tag is set,
+* its status is 0 and its data-present bit (bit 30) is 0.
 
 A completion that misses is taken whole and nothing of it reaches the host. It is
 counted once, in ``HOLDOFF_DROPPED`` while the hold-off is active and in
@@ -655,7 +696,9 @@ other bits of the write data are ignored.
      - ``ORDER_SLOTS``
      - RW
      - 0x00000020
-     - 5:0 slots that ordered requests may hold
+     - 5:0 slots that ordered requests may hold. At most 29 are held,
+       because one of the 30 coalescing slots is left for unordered
+       traffic, so 30 to 32 act as 29.
      - 17 to 32
    * - 0x14
      - ``HOLDOFF``
@@ -731,6 +774,19 @@ resource, or states that their order is free.
 
    * - Events
      - Outcome
+   * - Requests of several domains eligible for a grant in one cycle
+     - One request is granted per cycle, by a round-robin pick among the
+       eligible domains. The order between domains at the fabric port is
+       otherwise free.
+   * - Requests of one domain waiting for a grant
+     - They are granted, and leave the fabric port, in the order in which
+       they were accepted. A head that waits for its quota, for slots or for
+       a queue entry holds the later requests of its own domain and of no
+       other.
+   * - Two domains mapped to one function by ``FUNC_MAP``
+     - Their requests share the function's tags. The tags of outstanding
+       requests of the function stay all different, and each completion goes
+       to the domain of its own request.
    * - A grant and a release of the same domain in one cycle
      - Both take effect and the outstanding count is unchanged. The grant is
        checked against the count before the release, so a domain at its quota
