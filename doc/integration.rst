@@ -62,9 +62,10 @@ port.
      - the clock that the SDC names for it
 
 The chip clock tree must therefore deliver the partners' clocks aligned with
-the block's port registers. The block's insertion delay (target 350 ps from
-its clock pins, measured value in the README's results table) is part of the
-latency that the chip tree balances.
+the block's port registers. The block's insertion delay is part of the
+latency that the chip tree balances. Its target is 350 ps from the clock pins.
+In the third full pass (run record "First full pass") the latest register was
+clocked at 355.0 ps and the mean at 319.6 ps at the slow corner in fast mode.
 
 .. include:: pin_order.rst
 
@@ -72,11 +73,15 @@ latency that the chip tree balances.
 Timing
 ======
 
-The block is signed off in the modes ``fast``, ``reduced`` and ``shift`` at the
-slow (SS, 0.63 V, 100 C), typical and fast (FF, 0.77 V, 0 C) corners, with 5%
-on-chip variation. Setup must be met at SS, and hold at SS and FF. The tables
-give the worst slack of each clock and of each group of ports in every mode and
-corner.
+Sign-off checks the block in the modes ``fast``, ``reduced`` and ``shift`` at
+the slow (SS, 0.63 V, 100 C), typical and fast (FF, 0.77 V, 0 C) corners, with
+5% on-chip variation. Setup must be met at SS, and hold at SS and FF. The
+tables give the worst slack of each clock and of each group of ports in every
+mode and corner, from the sign-off run of the third full pass (run record
+"First full pass", section "Third full pass"), which ended SIGNOFF FAIL. The
+block is not signed off. Paths that start or end at an SRAM macro are timed on
+the macro's typical view with a 10% derate at every corner, so their slacks,
+and any table entry that such a path sets, are estimates.
 
 .. include:: timing.rst
 
@@ -106,7 +111,8 @@ Clocks
      - test pin, needed only in shift mode
 
 The block builds its core clock with two glitch-free muxes. The narrowest pulse
-that they pass is half the ``clk_a`` period, so any duty-cycle error of
+that they pass is half the ``clk_a`` period (500 ps in the run record "Rate
+switchover record", with cells of no delay), so any duty-cycle error of
 ``clk_a`` shortens it one for one. A selected clock must run during a reset,
 and both rate clocks must run during a switchover.
 
@@ -140,43 +146,68 @@ outstanding under another bus and device number it must be followed by a core
 reset, because their completions no longer match and their contexts stay busy.
 After any ring reset the registers must be programmed again.
 
-``rate_sel`` and ``scan_mode`` must not change while ``core_rst_n`` is low,
-because the muxes are reset to the input that their select chooses.
-
 
 Straps
 ======
+
+``rate_sel`` and ``scan_mode`` are asynchronous. Each mux synchronizes its
+select with two flip-flops on each input clock, switches the old input off at
+one of its falling edges and then the new input on at one of the new input's
+falling edges. Its reset, from the ``core_rst_n`` pin, forces the state that
+the select chooses. These rules follow.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
    * - Pin
-     - Use
+     - Use and timing
    * - ``rate_sel``
-     - 0 for fast mode on ``clk_a``, 1 for reduced mode on ``clk_b``. Set at
-       boot, and changed at runtime only by the switchover procedure.
+     - 0 for fast mode on ``clk_a``, 1 for reduced mode on ``clk_b``. Set to
+       its boot value before the power-on reset and held while
+       ``core_rst_n`` is low. Changed at runtime only by the switchover
+       procedure below, and held after each change until the wait has passed.
+       A change back before the new input is enabled can leave both inputs
+       enabled.
+   * - ``scan_mode``
+     - 0 in functional use, 1 for scan shift. Held while ``core_rst_n`` is
+       low. After a change, held and no core clock edge relied on for 45 ns,
+       which covers three cycles of the old input and four of the new of the
+       test mux in either direction (three ``clk_b`` and four ``clk_scan``
+       cycles, 44.8 ns, at the longest). This wait is derived from the mux
+       structure and is not simulated.
    * - ``ring_node_id``
      - number of this node on the register ring, which selects the register
-       window ``addr[15:14]``. Static, and different for the four instances.
-   * - ``scan_mode``
-     - 0 in functional use, 1 for scan shift.
+       window ``addr[15:14]``. Static, different for the four instances, and
+       stable while flits arrive.
 
 
 Rate switchover
 ===============
 
-The rate can change at runtime with traffic paused. The steps and the wait are
-given in "Cormorant-TRM specification", section "Rate switchover". The chip
-must provide the following.
+The rate can change at runtime with traffic paused. The core logic keeps its
+state while its clock is stopped, so requests and completions outstanding
+across a switchover return intact. The procedure is that of "Cormorant-TRM
+specification", section "Rate switchover".
 
-* A way to pause all four core interfaces at once, with the translation unit
-  holding ``xlat_req_valid`` low, the fabric holding ``fab_cpl_valid`` and
-  ``fab_req_ready`` low, and host transmit holding ``host_cpl_ready`` low.
-  Requests and completions may remain outstanding.
-* The interface partners move to the new clock together with ``rate_sel``.
-* Both ``clk_a`` and ``clk_b`` run from the change of ``rate_sel`` until the
-  wait has passed, and ``core_rst_n`` is not asserted in that time.
+1. Stop the traffic at all four core interfaces. The translation unit holds
+   ``xlat_req_valid`` low, the fabric holds ``fab_cpl_valid`` and
+   ``fab_req_ready`` low, and host transmit holds ``host_cpl_ready`` low.
+   Requests and completions may stay outstanding.
+2. Move the interface partners to the new clock and change ``rate_sel``. Both
+   ``clk_a`` and ``clk_b`` must be running.
+3. Wait 16 ns (10 ``clk_b`` cycles), with both clocks running,
+   ``core_rst_n`` high and ``rate_sel`` steady. The mux switches within three
+   periods of the old input and three of the new, 7.8 ns, and the wait is
+   twice that.
+4. Resume traffic on the new clock.
+
+The run record "Rate switchover record" carries out 100 switchovers by these
+steps, at random phase, with resets at random phase in both rate modes. Its
+longest time from a change of ``rate_sel`` to the first edge of the new clock
+was 7.152 ns, and no pulse of the mux output was under 500 ps. Its cells have
+no delay, so duty-cycle distortion in the muxes and the tree is left to the
+timing sign-off.
 
 The ring keeps running through a switchover. ``HOLDOFF`` counts core cycles,
 so a hold-off started in reduced mode lasts 1.6 times as long.
@@ -188,8 +219,8 @@ Scan
 The block has 17 chains. Chains 0 to 15 hold the core flip-flops and shift on
 ``clk_scan``, and chain 16 holds the ring node's flip-flops and shifts on
 ``clk_ring``. No chain mixes clocks. ``scan_en`` enables shifting in every
-chain and opens the clock gates, so it is timed against both ``clk_scan`` and
-``clk_ring``. The core chains are balanced, and their lengths are in the scan
+chain and opens the clock gates. Its outside share is 50% of ``clk_scan``, and
+its paths into chain 16 are timed to ``clk_ring``, which has the same period. The core chains are balanced, and their lengths are in the scan
 report of the build.
 
 In shift mode ``scan_mode`` is 1, ``rate_sel`` is 0, and ``clk_scan`` and
@@ -262,62 +293,75 @@ Power
 The static IR drop target of 3% per supply net (21 mV at 0.70 V) applies
 inside the block, measured from its M9 pins, with the macros at 3 mW per
 context bank and 3.5 mW per register file. The chip's own drop to those pins
-comes on top of it. The measured value is in the README's results table.
+comes on top of it. Sign-off's drop check could not run on the third full
+pass, because the supply pins of the clock mux cells were on no net. The flow's
+own analysis of that layout gave 0.99% on each rail (run record "First full
+pass"), and it is not a sign-off figure.
 
 
 Hand-off views
 ==============
 
-The views are built from the routed database by ``make -f flow/Makefile
-views`` into ``build/cormorant_trm/views``. Each view is written in a separate
-OpenROAD session.
+The views are built from the routed database by ``make views``, which runs
+``make -f flow/Makefile views``. The rules are in ``flow/views.mk``, and each
+view is written in an OpenROAD session of its own into
+``build/cormorant_trm/views``. ``make signoff`` builds them after the layout
+(``make -f flow/Makefile final``) and before the sign-off run. The database,
+the GDS and the folder can be changed with ``VIEW_ODB``, ``VIEW_GDS`` and
+``VIEW_DIR``. ``VIEW_PARASITICS=placement`` with a placed database writes
+placement estimates instead of an extraction, to try the views before
+routing, and is not for hand-off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 22 38 16
+   :widths: 24 22 30 24
 
    * - File
      - Contents
      - How it is made
-     - Corner or mode
+     - Rests on
    * - ``cormorant_trm.gds``
      - layout with the standard cells merged
      - copy of the flow's final GDS
-     - all
+     - ``6_final.gds``; the SRAM macros are empty cells, because the kit has
+       only their abstracts
    * - ``cormorant_trm.lef``
      - abstract with pins, supply pins and obstructions
      - ``write_abstract_lef -bloat_occupied_layers``, with each obstruction
-       cut back to the L
-     - all
+       cut back to the L (``flow/views_lef.tcl``)
+     - ``6_final.odb``
    * - ``cormorant_trm.v``
-     - netlist without fillers, decaps and taps
-     - ``write_verilog -remove_cells``
-     - all
+     - netlist without fillers, decaps, taps, end caps and antenna diodes
+     - ``write_verilog -remove_cells`` (``flow/views_netlist.tcl``)
+     - ``6_final.odb``
    * - ``cormorant_trm_physical.v``
      - netlist with every cell and the supply connections
-     - ``write_verilog -include_pwr_gnd``
-     - all
+     - ``write_verilog -include_pwr_gnd``, in the same session
+     - ``6_final.odb``
    * - ``cormorant_trm_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - extracted parasitics
      - ``extract_parasitics`` with the platform's RCX rules
-     - slow, typical, fast
-   * - ``cormorant_trm_slow.lib``
-     - timing model
-     - ``write_timing_model`` on the extracted layout
-     - SS, 0.63 V, 100 C, fast mode
-   * - ``cormorant_trm_typical.lib``
-     - timing model
-     - as above
-     - TT, 0.70 V, 25 C, fast mode
-   * - ``cormorant_trm_fast.lib``
-     - timing model
-     - as above
-     - FF, 0.77 V, 0 C, fast mode
+       (``flow/views_parasitics.tcl``)
+     - ``6_final.odb``, which must hold routed nets
+   * - ``cormorant_trm_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C), fast mode
+     - ``write_timing_model``, one corner a session
+       (``flow/views_liberty.tcl``)
+     - ``6_final.odb``, the corner's SPEF, the committed constraints and the
+       corner's libraries, which hold the SRAM macros' typical view at every
+       corner, so each model is an estimate
    * - ``cormorant_trm_fast.sdc``, ``_reduced.sdc``, ``_shift.sdc``
      - constraints
      - ``write_sdc`` after the committed constraints are read for the mode,
-       with the slow and fast corners loaded
-     - fast, reduced, shift
+       with the slow and fast corners loaded (``flow/views_sdc.tcl``)
+     - ``6_final.odb``, the slow SPEF and the committed constraints, whose
+       port delays count from the mean clock arrival at each corner
+
+The views of the ECO stage's database would be built by the same rules with
+``BUILD=build/cormorant_trm_eco``. The ECO stage has not yet produced a routed
+database, so no such views exist, and the hand-off views are those of the main
+build.
 
 The abstract's size is the bounding box. Its obstructions cover the L on
 each layer that the block occupies, up to M9 and Pad, and leave the notch
@@ -342,12 +386,12 @@ The supply ports are given as ``pg_pin`` groups.
 ``rate_sel``, ``scan_mode`` and ``scan_en`` are held by case analysis in fast
 mode, so they and the scan ports carry no arcs in the models. Reduced-mode and
 shift timing are not modelled, and the chip checks them with the netlist, the
-SPEF and the SDC of the mode. The models rest on SRAM macros with a typical
-view only, so their figures are estimates. The model's area is the sum of the
-cell areas, not the outline.
+SPEF and the SDC of the mode. The model's area is the sum of the cell areas,
+not the outline.
 
 The ``views`` target fails if a view is missing or empty. It then reads the
-abstract back into the routed database and checks the following.
+abstract back into the routed database and checks the following
+(``flow/views_check.tcl``).
 
 * The size equals the die, with the origin at 0, 0.
 * On each layer the obstructions stay inside the die, none enters the notch,
