@@ -1192,8 +1192,9 @@ the clock network (about 700 cells) and timing repair.
 IR drop
 -------
 
-The limit is 3% per supply net, 21 mV at 0.70 V. The macros take 47 mW
-(4 x 3 mW and 10 x 3.5 mW) and the logic about 45 mW, which is 131 mA per net.
+The limit is 3% per supply net, 21 mV at 0.70 V. At 512 contexts the macros
+take 41 mW (2 x 3 mW and 10 x 3.5 mW) and the logic about 45 mW, which is
+123 mA per net.
 The logic current density is about 3.4 uA/um2 over the standard cell area.
 The densest areas are the ordering pair (10 mA over about 850 um2,
 11.9 uA/um2) and the coalescing block (40 mA over 4,620 um2, 8.7 uA/um2).
@@ -1313,7 +1314,10 @@ The self-checking testbench is written from this specification and
      - 64- and 128-byte splits, aligned and unaligned, ordered and unordered,
        and slot exhaustion
    * - ``test=errors``
-     - unexpected, duplicate and error completions, errors after partial data
+     - unexpected, duplicate and error completions, errors after partial data,
+       a context granted again with its previous tag right behind that
+       request's final completion (DR-14), and completions whose lower address
+       contradicts their byte count
    * - ``test=limits``
      - quotas, slot limits, clamps, slot starvation
    * - ``test=resets``
