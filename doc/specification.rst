@@ -1299,9 +1299,9 @@ The self-checking testbench is written from this specification and
      - mixed traffic on ``clk_a`` and on ``clk_b``
    * - ``test=workload``
      - sustained unordered 256-byte reads returned as 64-byte completions, with
-       ``host_cpl_ready`` high, printing ``FIGURE cpl_rate_pct`` (fabric beats
-       accepted per cycle over the window, in percent) and giving the activity
-       for power
+       ``host_cpl_ready`` high, printing ``FIGURE cpl_rate_pct`` (host beats
+       per cycle over a 4,000-cycle window, in percent, which in steady state
+       equals the fabric beats taken) and giving the activity for power
    * - ``test=ordered``
      - ordering, and ordered throughput compared with the slot bound
    * - ``test=latency``
