@@ -389,7 +389,7 @@ inputs are ignored. The outputs behave as follows.
 A transfer is taken in the first cycle in which the ready is high. Ring flits
 sampled at the first three ``clk_ring`` edges after ``ring_rst_n`` rises may be
 dropped, and every flit from the fourth edge on is handled. A reset of one
-domain does not change the outputs of the other. What each reset alone does to
+domain does not force the outputs of the other. What each reset alone does to
 the configuration, the counters and the requests outstanding is given under
 "Configuration and status timing" and "Collisions" below.
 
