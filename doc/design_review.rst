@@ -184,10 +184,12 @@ row says so.
      - serious
      - Such a piece is held until the earlier chunk has left or a slot opens.
        The wait depends only on the host port.
-     - ``+test=merge``, slot exhaustion case: 36 requests with three pieces
-       each in their first chunk fill the 30 slots, and a piece of a later
-       chunk arrives while its request's first chunk waits for the host port.
-       The host monitor checks the address order.
+     - ``+test=merge``, slot exhaustion case: 36 unordered requests send three
+       pieces each of their first chunk, more than the 30 slots hold, and the
+       third request's first piece of its second chunk follows right behind
+       the piece that completes its first chunk. The host monitor checks the
+       address order. That the piece meets the earlier chunk still waiting
+       is not checked by the case itself.
    * - DR-16
      - An ordered head request has 128 bytes in a slot when its error
        completion arrives. The slot never completes, so the domain hangs, or
