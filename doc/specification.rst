@@ -1153,8 +1153,9 @@ the clock network (about 700 cells) and timing repair.
 IR drop
 -------
 
-The limit is 3% per supply net, 21 mV at 0.70 V. The macros take 47 mW
-(4 x 3 mW and 10 x 3.5 mW) and the logic about 45 mW, which is 131 mA per net.
+The limit is 3% per supply net, 21 mV at 0.70 V. At 512 contexts the macros
+take 41 mW (2 x 3 mW and 10 x 3.5 mW) and the logic about 45 mW, which is
+123 mA per net.
 The logic current density is about 3.4 uA/um2 over the standard cell area.
 The densest areas are the ordering pair (10 mA over about 850 um2,
 11.9 uA/um2) and the coalescing block (40 mA over 4,620 um2, 8.7 uA/um2).
@@ -1260,9 +1261,9 @@ below.
      - mixed traffic on ``clk_a`` and on ``clk_b``
    * - ``workload``
      - sustained unordered 256-byte reads returned as 64-byte completions, with
-       ``host_cpl_ready`` high, printing ``FIGURE cpl_rate_pct`` (fabric beats
-       accepted per cycle over the window, in percent) and giving the activity
-       for power
+       ``host_cpl_ready`` high, printing ``FIGURE cpl_rate_pct`` (host beats
+       per cycle over a 4,000-cycle window, in percent, which in steady state
+       equals the fabric beats taken) and giving the activity for power
    * - ``ordered``
      - ordering, and ordered throughput compared with the slot bound
    * - ``latency``
@@ -1275,7 +1276,10 @@ below.
      - 64- and 128-byte splits, aligned and unaligned, ordered and unordered,
        and slot exhaustion
    * - ``errors``
-     - unexpected, duplicate and error completions, errors after partial data
+     - unexpected, duplicate and error completions, errors after partial data,
+       a context granted again with its previous tag right behind that
+       request's final completion (DR-14), and completions whose lower address
+       contradicts their byte count
    * - ``limits``
      - quotas, slot limits, clamps, slot starvation, and 200 grants of one
        domain within 204 cycles beside domains at their quota
