@@ -316,3 +316,50 @@ the working session ended; it was not taken further.
   0.534 um, and of the clock mux cells' supply pins only the 8 of the four
   inverters added after the power grid are on no net (the final report's
   global_connect ties those), against 56 in the third pass at that stage.
+
+Fourth pass, to sign-off
+------------------------
+
+The same clone (``84074f6``) was taken on with ``make signoff``, eight threads
+on cores 0 to 7: detailed route 35 minutes (4 h 19 min of CPU, 25.8 GB peak),
+0 violations after iteration 7 and none for route repair; layout in all
+2,639 s, views 379 s, sign-off run 1,541 s. The clone has no locked limits
+beside it, so ``lock`` was N/A, and it predates the planted faults, so
+``faults`` was N/A.
+
+SIGNOFF FAIL. Passed: placement, size, structure, design, crossings, equiv,
+lvs, parasitics, corners, coverage, bench, rtl, power, macros, gatesim,
+exceptions, constrained, sdc, mutants, goals. What the third pass failed and
+this one no longer did, so that only the pending rows themselves failed
+("nothing fails under the pending row"): ``grid:pins`` (0 supply pins on no
+net), ``routing`` (0 violations; the notch's inner corner was clean on this
+placement), ``drc`` M6.W.2 (no marker), ``clocks`` tree (every port drives a
+buffer), ``electrical:port_buffers`` and hold in every mode (worst +3.2 ps at
+FF, from ``scan_in[9]``). Still failing:
+
+- ``slack`` setup, fast mode at SS: -15.3 ps, 7 of 39,179 endpoints, all at
+  clock gate copies' ``ENA`` pins (worst from ``u_cpl_rewrite.stage3_sop``).
+  The flow had left global route at +10.42 ps, so the gap between the flow's
+  estimate and sign-off was 25.7 ps for setup; for hold it was 4.0 ps (+7.24 ps
+  at global route, +3.23 ps at sign-off).
+- ``electrical`` slew: 39 pins over at SS and TT, 40 at FF, worst 400 ps
+  against 320 ps, all SE pins of clock gate copies. The flow holds
+  ``scan_mode`` at 0, and repair passes nets held by case analysis by; the
+  next pass's global route estimate read up to 302 ps at those pins.
+- ``ir``: 3.19% on VSS and 3.21% on VDD (limit 3%), worst at the coalescing
+  register files (``g_slice[1]`` at 45.65, 32.06 um). The flow's grid trial
+  (``analyze_power_grid`` on this layout with the sign-off run's instance
+  powers and its M9 pins as sources) read the same 3.21%; with M8 at half its
+  resistance 2.43%, with M5 at half 3.02%, M6 3.19%, M1 and M2 3.21%, M9
+  3.21%, the vias V4 to V8 at half 2.70%, and M8 with V5 to V8 at half 1.99%.
+  M8 and the stacks under it carry most of the drop.
+- ``record``: cell area 11,426 um2 against 11,170 recorded (2% band).
+
+Own checks: scan_shift, reset_xcheck, cell_share (SLVT 5.4%, utilization of
+the L 58.7%), switchover and clock_tree all passed. clock_tree read at most
+329.6 ps of insertion (fast mode, slow corner) and 50.0 ps of skew, against
+355.0 ps and 59.0 ps in the third pass.
+
+The fixes taken into the next pass: M8 straps in every gap between the M6
+pairs, a buffer tree on the gate copies' SE pins, and a setup margin of
+25 ps, the measured gap.

@@ -139,3 +139,13 @@ macros and taps.
      - 1 router violation; 133 M6.W.2 markers in 73 of 361 windows
      - 59,449
      - 11,170
+   * - fourth full pass, ``make signoff`` in a clean clone
+     - ``84074f6``
+     - sign-off run on the routed layout (extracted parasitics)
+     - -15.3 (7 endpoints, clock gate ENA pins)
+     - -47.2
+     - +3.2
+     - 0 on every layer (M2 46.0%, M3 46.5% of resources)
+     - 0 router violations; 0 drc markers
+     - 61,789
+     - 11,426
