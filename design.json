@@ -71,13 +71,13 @@
       "+test=traffic_reduced",
       "+test=workload",
       "+test=ordered",
-      "+test=latency",
-      "+test=backtoback",
-      "+test=merge",
-      "+test=errors",
+      "+test=latency+backtoback",
+      "+test=merge+errors",
       "+test=limits",
-      "+test=resets",
-      "+test=reset_sweep",
+      "+test=limits +seed=3",
+      "+test=limits +seed=9",
+      "+test=limits +seed=11",
+      "+test=resets+reset_sweep",
       "+test=resets_reduced"
     ]
   },

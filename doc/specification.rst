@@ -1247,51 +1247,137 @@ check ownership, data, order and deadlock. ``make model`` runs them outside
 CI, and each counterexample becomes a testbench test.
 
 The self-checking testbench is written from this specification and
-"Cormorant-TRM interface". Its runs and the figures they print are listed below.
+"Cormorant-TRM interface". Its tests and the figures they print are listed
+below.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - Run
+   * - Test
      - Content
-   * - ``test=traffic_fast``, ``test=traffic_reduced``
+   * - ``traffic_fast``, ``traffic_reduced``
      - mixed traffic on ``clk_a`` and on ``clk_b``
-   * - ``test=workload``
+   * - ``workload``
      - sustained unordered 256-byte reads returned as 64-byte completions, with
        ``host_cpl_ready`` high, printing ``FIGURE cpl_rate_pct`` (fabric beats
        accepted per cycle over the window, in percent) and giving the activity
        for power
-   * - ``test=ordered``
+   * - ``ordered``
      - ordering, and ordered throughput compared with the slot bound
-   * - ``test=latency``
+   * - ``latency``
      - single uncontended completions, printing ``FIGURE cpl_latency_cycles``
        (cycles from header acceptance to header valid on the host port)
-   * - ``test=backtoback``
+   * - ``backtoback``
      - one domain granted on consecutive cycles, a nearly full table, a
        generation wrap
-   * - ``test=merge``
+   * - ``merge``
      - 64- and 128-byte splits, aligned and unaligned, ordered and unordered,
        and slot exhaustion
-   * - ``test=errors``
+   * - ``errors``
      - unexpected, duplicate and error completions, errors after partial data
-   * - ``test=limits``
-     - quotas, slot limits, clamps, slot starvation
-   * - ``test=resets``
+   * - ``limits``
+     - quotas, slot limits, clamps, slot starvation, and 200 grants of one
+       domain within 204 cycles beside domains at their quota
+   * - ``resets``
      - each reset alone and both together at the minimum length, at random
        moments of random traffic, an access on every port in the first cycle
        after each, a lost request's tag issued again after the next reset
        (DR-1), and hold-off rewrites
-   * - ``test=reset_sweep``
+   * - ``reset_sweep``
      - each reset, and both together, asserted in every core or ring cycle of
        one configuration transfer
-   * - ``test=resets_reduced``
-     - the reset cases of ``test=resets`` and ``test=reset_sweep`` on ``clk_b``
+   * - ``resets_reduced``
+     - the reset cases of ``resets`` and ``reset_sweep`` on ``clk_b``
 
 A separate script runs 100 rate switchovers at random phase, with resets at
 random phase in both rate modes, and writes the switchover record. It checks
 that no mux output pulse is shorter than 500 ps and that every outstanding
 completion returns intact.
+
+Runs
+----
+
+Sign-off accepts at most twelve runs. A run names one test with ``+test=``,
+or several joined by ``+``, which then run in that order in one simulation.
+Each later test of a run starts with both resets, from the state that the test
+before it left, and draws the same random numbers as when it runs alone. Its
+checks are unchanged, its watchdog time is added to the run's, and the run
+fails if any of its tests fails. ``rate_sel`` is a strap, so the tests of one
+run share a rate mode. ``+seed=`` replaces the seed of every test of the run,
+which is otherwise derived from the test's name.
+
+The limits test also runs at seeds 3, 9 and 11, at which its grant check has
+failed (200 grants in 205 to 207 cycles), so that each of those seeds is a
+run of its own. The three runs that make room for them pair tests that
+already belong together: ``latency`` and ``backtoback`` are the two short
+directed tests of pipeline timing with every ready high, ``merge`` and
+``errors`` both place scripted completions into slots, and ``resets`` with
+``reset_sweep`` is the fast-mode counterpart of ``resets_reduced``. The
+second test of each pair starts from a configured, idle block rather than
+from the random power-up state, which the first test of the same run
+already covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 16 16
+
+   * - Run
+     - Tests
+     - Simulated (us)
+     - Time (s)
+   * - ``+test=traffic_fast``
+     - ``traffic_fast``
+     - 10
+     - 0.14
+   * - ``+test=traffic_reduced``
+     - ``traffic_reduced``
+     - 9
+     - 0.09
+   * - ``+test=workload``
+     - ``workload``
+     - 6
+     - 0.09
+   * - ``+test=ordered``
+     - ``ordered``
+     - 9
+     - 0.13
+   * - ``+test=latency+backtoback``
+     - ``latency``, then ``backtoback``
+     - 5
+     - 0.07
+   * - ``+test=merge+errors``
+     - ``merge``, then ``errors``
+     - 19
+     - 0.28
+   * - ``+test=limits``
+     - ``limits``
+     - 11
+     - 0.15
+   * - ``+test=limits +seed=3``
+     - ``limits`` at seed 3
+     - 11
+     - 0.12
+   * - ``+test=limits +seed=9``
+     - ``limits`` at seed 9
+     - 11
+     - 0.12
+   * - ``+test=limits +seed=11``
+     - ``limits`` at seed 11
+     - 11
+     - 0.12
+   * - ``+test=resets+reset_sweep``
+     - ``resets``, then ``reset_sweep``
+     - 101
+     - 1.02
+   * - ``+test=resets_reduced``
+     - ``resets_reduced``
+     - 85
+     - 0.57
+
+The times are the median of three runs of the Verilator build on one core of
+a loaded machine. The twelve runs take about 3 s together, well inside the
+40 s that sign-off allows for them.
 
 
 Protocol models

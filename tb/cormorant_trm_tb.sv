@@ -107,6 +107,8 @@ module cormorant_trm_tb;
 
   // run control
 
+  string test_list;
+  string test_names[$];
   string test_name;
   int unsigned seed;
   real period_a;
@@ -298,6 +300,7 @@ module cormorant_trm_tb;
 
   trm_request requests[int];
   int next_serial;
+  int test_first_serial;
   int xlat_pending[DOMAINS][$];
   int accepted[DOMAINS][$];
   int ordered_open[DOMAINS][$];
@@ -1822,9 +1825,8 @@ module cormorant_trm_tb;
     drain(40000);
     check_counters();
     note($sformatf("%0d requests, %0d host completions (%0d merged strictly, %0d with free splits, %0d errors), %0d host beats, %0d fabric beats",
-                   next_serial, host_completions, strict_completions, relaxed_completions, error_completions,
+                   next_serial - test_first_serial, host_completions, strict_completions, relaxed_completions, error_completions,
                    host_beats, fab_beats));
-    finish_run();
   endtask
 
   // tests
@@ -3122,6 +3124,24 @@ module cormorant_trm_tb;
     cycle = 0;
     ring_cycle = 0;
     next_serial = 0;
+    ring_next_id = 0;
+    ring_edges = 0;
+    ring_expect = ring_idle();
+    ring_sent = ring_idle();
+    ring_expect_maybe = 1'b0;
+    ring_expect_core = 1'b0;
+    status_loaded = 1'b0;
+    status_fresh_from = 0;
+    counter_floor_clear();
+    ring_cfg = cfg_default();
+    core_cfg = cfg_default();
+    clear_test_state();
+  endfunction
+
+  // what a test sets or counts, cleared again before the next test of a list. The ring model, the
+  // configuration copies and the run's error count go on, and the next test's own resets restart them.
+  function automatic void clear_test_state();
+    test_first_serial = next_serial;
     xlat_offer = -1;
     xlat_force_domain = -1;
     first_access_serial = -1;
@@ -3156,15 +3176,6 @@ module cormorant_trm_tb;
     p_epoch = -1;
     p_host_valid = 1'b0;
     p_fab_req_valid = 1'b0;
-    ring_next_id = 0;
-    ring_edges = 0;
-    ring_expect = ring_idle();
-    ring_sent = ring_idle();
-    ring_expect_maybe = 1'b0;
-    ring_expect_core = 1'b0;
-    status_loaded = 1'b0;
-    status_fresh_from = 0;
-    counter_floor_clear();
     live_total = 0;
     ordered_waiting = 0;
     grants_total = 0;
@@ -3191,8 +3202,9 @@ module cormorant_trm_tb;
       gen_known[f] = 1'b0;
       last_gen[f] = 0;
     end
-    ring_cfg = cfg_default();
-    core_cfg = cfg_default();
+    most_ordered_held = 0;
+    latency_start.delete();
+    latency_seen.delete();
     core_cfg_old = cfg_default();
     default_profile();
   endfunction
@@ -3204,19 +3216,71 @@ module cormorant_trm_tb;
     return value;
   endfunction
 
-  initial begin
-    real watchdog_ns;
-    $timeformat(-9, 2, " ns", 0);
-    init_state();
-    if (!$value$plusargs("test=%s", test_name)) test_name = "traffic_fast";
-    trace = $test$plusargs("trace");
-    if (!$value$plusargs("period_ns=%f", period_a)) period_a = 1.0;
-    seed = name_seed(test_name);
+  function automatic void seed_test(input string name);
+    seed = name_seed(name);
     void'($value$plusargs("seed=%d", seed));
     rng = {seed, ~seed} ^ 64'h9e37_79b9_7f4a_7c15;
     if (rng == 64'd0) rng = 64'd1;
     for (int i = 0; i < 8; i++) void'(random32());
-    rate_sel = (test_name == "traffic_reduced" || test_name == "resets_reduced");
+  endfunction
+
+  // +test= takes one test or several joined by "+", which run in that order in one simulation
+  function automatic void parse_test_list(input string list);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == "+") begin
+        test_names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic bit test_known(input string name);
+    case (name)
+      "traffic_fast", "traffic_reduced", "workload", "ordered", "latency", "backtoback", "merge", "errors", "limits",
+      "resets", "reset_sweep", "resets_reduced": return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic bit test_reduced(input string name);
+    return name == "traffic_reduced" || name == "resets_reduced";
+  endfunction
+
+  function automatic real test_watchdog_ns(input string name);
+    return (name == "reset_sweep" || name == "resets_reduced") ? 400000.0 : 150000.0;
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
+      "traffic_fast": test_traffic(500);
+      "traffic_reduced": test_traffic(300);
+      "workload": test_workload();
+      "ordered": test_ordered();
+      "latency": test_latency();
+      "backtoback": test_backtoback();
+      "merge": test_merge();
+      "errors": test_errors();
+      "limits": test_limits();
+      "resets": test_resets();
+      "reset_sweep": test_reset_sweep();
+      "resets_reduced": test_resets_reduced();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  initial begin
+    real watchdog_ns;
+    $timeformat(-9, 2, " ns", 0);
+    init_state();
+    if (!$value$plusargs("test=%s", test_list)) test_list = "traffic_fast";
+    parse_test_list(test_list);
+    test_name = test_names[0];
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("period_ns=%f", period_a)) period_a = 1.0;
+    seed_test(test_name);
+    rate_sel = test_reduced(test_name);
     core_period = rate_sel ? CLK_B_NS : period_a;
     node_id = 2'(random32());
     ring_node_id = node_id;
@@ -3241,7 +3305,20 @@ module cormorant_trm_tb;
     ring_in_data = '0;
     $display("test %s, seed %0d, clk_a %0.3f ns, core clock %0.3f ns, ring node %0d", test_name, seed, period_a,
              core_period, node_id);
-    watchdog_ns = (test_name == "reset_sweep" || test_name == "resets_reduced") ? 400000.0 : 150000.0;
+
+    // rate_sel is a strap, so every test of a list runs in the mode of the first
+    watchdog_ns = 0.0;
+    foreach (test_names[i]) begin
+      watchdog_ns += test_watchdog_ns(test_names[i]);
+      if (!test_known(test_names[i])) begin
+        fail($sformatf("unknown test %s", test_names[i]));
+        finish_run();
+      end
+      if (test_reduced(test_names[i]) != rate_sel) begin
+        fail($sformatf("bench: test %s runs in the other rate mode than %s", test_names[i], test_name));
+        finish_run();
+      end
+    end
     fork
       begin
         #(watchdog_ns);
@@ -3250,24 +3327,20 @@ module cormorant_trm_tb;
       end
     join_none
     start_clocks();
-    case (test_name)
-      "traffic_fast": test_traffic(500);
-      "traffic_reduced": test_traffic(300);
-      "workload": test_workload();
-      "ordered": test_ordered();
-      "latency": test_latency();
-      "backtoback": test_backtoback();
-      "merge": test_merge();
-      "errors": test_errors();
-      "limits": test_limits();
-      "resets": test_resets();
-      "reset_sweep": test_reset_sweep();
-      "resets_reduced": test_resets_reduced();
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
-        finish_run();
+
+    // a later test of a list draws the same numbers as when it runs alone, once past the ring node
+    // number and the clock phases, which stay those of the first
+    foreach (test_names[i]) begin
+      if (i > 0) begin
+        test_name = test_names[i];
+        clear_test_state();
+        seed_test(test_name);
+        for (int j = 0; j < 4; j++) void'(random32());
+        $display("test %s, seed %0d", test_name, seed);
       end
-    endcase
+      run_test(test_name);
+    end
+    finish_run();
   end
 
 endmodule
