@@ -1379,6 +1379,129 @@ The times are the median of three runs of the Verilator build on one core of
 a loaded machine. The twelve runs take about 3 s together, well inside the
 40 s that sign-off allows for them.
 
+Mutants without a port difference
+---------------------------------
+
+Four mutants of the sign-off draw survive every run. For each, the signals
+that it changes and the cycles in which they differ are traced below, with the
+reason why no output of the block can show it, or shows only what
+"Cormorant-TRM interface" leaves free. Each was also simulated in a copy of the
+RTL in every run, with the ports compared cycle by cycle against the
+unchanged design. The first three acted in those runs (a busy bit set at a
+reset edge in 5 of the 12 runs, the changed reset value at every core reset,
+slot 7 released by the search up to 20 times in a run) and left every port
+unchanged in every cycle. The fourth moved some ordered completions, for
+example a chunk of ordered domain 3 one cycle earlier in the ordered test,
+and every check passed.
+
+**Reset term of the search's busy-bit set (``trm_tag_alloc``).** The mutant
+holds ``rst_n`` at 1 in ``set_row = rst_n & search_push & search_group``, so a
+busy bit can be set at an edge at which the core is in reset.
+
+1. ``rst_n`` comes from ``trm_reset_sync``. It falls with ``core_rst_n`` and
+   rises only after two core clock edges at which ``core_rst_n`` is high, so
+   every core reset contains at least two consecutive core edges at which
+   ``rst_n`` is sampled low.
+2. At the first of them ``found_any`` and ``found_index`` are cleared. The
+   design clears every busy bit, because the row and column clear terms are
+   forced by ``~rst_n``. The mutant may instead set the one bit that
+   ``search_push`` names.
+3. At the second edge ``found_any`` is 0, so ``search_push`` and every
+   ``set_row`` are 0 in both, and every busy bit is cleared in both.
+4. Between the two edges the busy bits feed only the first search stage,
+   whose results are registered in ``found_any`` and ``found_index``, and
+   those are reset again at the second edge. No other register and no output
+   reads a busy bit.
+5. From the second edge on both hold the same state, and with ``rst_n`` high
+   the mutated term equals the design's. Only a reset of one core edge would
+   show the mutant, and the synchronizer never produces one.
+
+**Reset value of ``lookup_ctx`` (``trm_ctx_table``).** The mutant resets
+``lookup_ctx`` to 16 instead of 0.
+
+1. ``lookup_ctx`` and ``lookup_hit`` are reset together and loaded together
+   at the end of a cycle with ``c2_valid`` high, so they hold the lookup of a
+   first beat (``sop``) in the cycle in which that beat is in C3. The beat registers of the completion pipeline are reset
+   with them, so a beat in C3 with ``beat_valid`` and ``beat_sop`` high always
+   finds its own lookup in ``lookup_ctx``. The reset value lasts until the
+   first ``sop`` beat taken after the reset reaches C3.
+2. ``final_ctx`` is used only with ``final_valid``, which needs such a beat
+   and ``lookup_hit``. ``current_ctx`` is loaded only from such a beat.
+3. ``stage3_ctx`` is loaded from ``lookup_ctx`` whenever ``beat_sop`` is high,
+   even with ``beat_valid`` low, so it may take the reset value. It is read
+   only while ``stage3_valid`` is high (slot commands, ring items and queue
+   completions are all qualified by the C4 beat), and then it was loaded in
+   the cycle before from a valid beat: from its own lookup, or from
+   ``current_ctx``.
+4. ``stage3_same_context`` compares ``stage3_ctx`` with ``lookup_ctx`` only
+   when the C4 beat writes or carries an error. That beat belongs to a
+   completion that hit, so its ``sop`` beat was looked up after the reset and
+   ``lookup_ctx`` no longer holds the reset value.
+5. Slot control compares ``lookup_ctx`` with the context of every open slot.
+   A reset frees every slot, and a slot opens only through a C4 data beat,
+   which again needs a looked-up ``sop`` beat. Until then no slot matches in
+   either, so the ``open_*`` results are equal.
+6. Hence every reader sees the same values in both, and no output differs.
+
+**Search release of slot 7 (``trm_slot_ctl``).** The mutant holds the
+search's select of slot 7 at 0 in ``queue_slow & queue_slow_select``. A chunk
+in slot 7 that the ordering queue's slot search releases then stays DONE
+instead of becoming QUEUED.
+
+1. The term matters only in a cycle in which ``queue_slow`` is high and the
+   search found slot 7, because at most one slot matches a search. The
+   release itself (the release queue entry and the advance of the head's next
+   chunk) is made by the ordering queue and is the same in both.
+2. Slot states DONE and QUEUED are read alike everywhere except in
+   ``search_select``. Allocation tests for FREE, the open-slot match and
+   the finish of an errored request for OPEN, and the egress reads the slot
+   through the release entry's slot number without its state.
+3. ``search_select`` acts on a slot only through ``queue_slow``, which needs
+   ``key_current``: the found context and chunk must be the head of that
+   domain and the head's next chunk. After the release of chunk *c* of
+   context *X*, that domain's next chunk is *c* + 1 and only grows until a new
+   head is installed, and no other domain's head can be *X*, because *X* is
+   busy and belongs to one request. Slot 7 can only match again once *X* is
+   granted again and is a head.
+4. The last row of slot 7 is committed to the host port register no later
+   than the request's last beat, since chunks leave in address order, and the
+   slot is freed one cycle later. The context is released one cycle after
+   the host takes the request's last beat, and is granted again only through
+   the free-context search after that. So slot 7 is FREE in both before *X*
+   can return, and the states are equal from then on.
+5. The RTL assertion that a freed slot was QUEUED fails on the mutant, but
+   assertions are not part of the mutated netlist, and the ports are the same.
+
+**Pick of the ordering queue's slot search (``trm_order_queue``).** The
+mutant holds candidate 7 at 1 in ``pick_valid = |candidates``, so a search
+starts in every cycle. With no candidate it searches domain
+``last_searched + 1`` and moves ``last_searched`` on.
+
+1. In a cycle with a candidate, ``pick_valid`` is 1 in both and the pick is
+   formed in the same way from the candidates and ``last_searched``. The
+   mutant differs in cycles without a candidate, where it adds a search and
+   moves ``last_searched``, which can change the candidate that a later pick
+   takes first.
+2. An added search releases a chunk only under ``key_current`` with a slot
+   found, which is the head's next chunk, already complete. That is a release
+   the design also makes, and the mutant makes it earlier. An added search
+   also blocks its domain from the pick for the two cycles it is in flight,
+   so a later release can come up to two cycles late. A miss clears the
+   domain's pending flag, but a completion seen in the same cycle sets it
+   again, as it does for the design's own searches, so no chunk is left
+   waiting.
+3. Every release is still the head's next chunk, in address order, and is
+   made once, so the order within a request and within an ordered domain is
+   unchanged. The fast release of a completion that arrives at the head, the
+   case of the 8-cycle latency, does not use the search.
+4. What differs at the ports is the cycle in which a chunk found by the
+   search leaves, and with it the interleaving of different domains at the
+   host port. "Cormorant-TRM interface" (section "Collisions") leaves the
+   order of different domains free and gives a latency only for the bypass
+   case, so a check of this difference would test a timing that the
+   interface does not state. Every test passes on the mutant, including the
+   order, data and count checks.
+
 
 Protocol models
 ===============

@@ -98,14 +98,15 @@ core L is 26,649 um2.
 - The sign-off run in a clone has no lock folder beside it, so `lock` had nothing to compare there;
   it passes in the working checkout.
 - `+test=limits` misses its grant margin at `+seed=3`, `9` and `11` (200 grants in 205 to 207 cycles
-  against at most 204). The committed seed passes. Two context banks serve both inserts and lookups,
-  so with a lookup in every cycle about 82% of cycles can grant; completions are not slowed by it
-  (the workload run gives 100%).
+  against at most 204), and each of those seeds is a bench run of its own, so `bench` fails until the
+  grant loop keeps the margin there. The committed seed passes. Two context banks serve both inserts
+  and lookups, so with a lookup in every cycle about 82% of cycles can grant; completions are not
+  slowed by it (the workload run gives 100%).
 - Mutant survivors: 4 (reset gate of the search push in `trm_tag_alloc`), 27 (a reset constant of
-  `lookup_ctx` in `trm_ctx_table`) and 91 (a found-select bit in `trm_slot_ctl`) gave no difference at
-  any port in a side-by-side run of all twelve tests, and no port behaviour was found that they change.
-  29 (a candidate of the ordering queue's pick) only moves ordered slow-path releases by a cycle, which
-  reorders completions of different domains in a way the specification leaves free.
+  `lookup_ctx` in `trm_ctx_table`) and 91 (a found-select bit in `trm_slot_ctl`) change no port in
+  any cycle, and 29 (a candidate of the ordering queue's pick) only moves ordered slow-path releases
+  by up to two cycles, which the interface leaves free. The specification's test plan gives the
+  argument for each (section "Mutants without a port difference").
 - The trunk is not yet confined to the clock corridor of the floorplan: the test mux's output gate
   is placed at the tree's centre, and a buffer beside the rate mux drives the wire to it.
 - The die grew with the fold-case fix (1,920 more flip-flops, core L 26,649 um2 against 24,950), and
