@@ -1423,9 +1423,9 @@ busy bit can be set at an edge at which the core is in reset.
 **Reset value of ``lookup_ctx`` (``trm_ctx_table``).** The mutant resets
 ``lookup_ctx`` to 16 instead of 0.
 
-1. ``lookup_ctx`` and ``lookup_hit`` are reset together and loaded together,
-   in the cycle after ``c2_valid``, that is two cycles after a first beat
-   (``sop``) is in C1. The beat registers of the completion pipeline are reset
+1. ``lookup_ctx`` and ``lookup_hit`` are reset together and loaded together
+   at the end of a cycle with ``c2_valid`` high, so they hold the lookup of a
+   first beat (``sop``) in the cycle in which that beat is in C3. The beat registers of the completion pipeline are reset
    with them, so a beat in C3 with ``beat_valid`` and ``beat_sop`` high always
    finds its own lookup in ``lookup_ctx``. The reset value lasts until the
    first ``sop`` beat taken after the reset reaches C3.
@@ -1469,7 +1469,7 @@ instead of becoming QUEUED.
    granted again and is a head.
 4. The last row of slot 7 is committed to the host port register no later
    than the request's last beat, since chunks leave in address order, and the
-   slot is freed at the next edge. The context is released one cycle after
+   slot is freed one cycle later. The context is released one cycle after
    the host takes the request's last beat, and is granted again only through
    the free-context search after that. So slot 7 is FREE in both before *X*
    can return, and the states are equal from then on.
