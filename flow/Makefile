@@ -82,6 +82,9 @@ eco-stage:
 	  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION)
 	cp $(BUILD)/6_1_fill.sdc $(BUILD)/6_final.sdc
 	$(ORFS) do-6_report do-gds
+	$(ORFS) run RUN_SCRIPT=flow/eco_report.tcl RUN_LOG_NAME_STEM=6_2_eco_report
+	@grep -h "^eco:" $(BUILD)/logs/6_0_eco.log $(BUILD)/logs/6_2_eco_report.log
+	@echo "eco: detailed route iterations: $$(grep -c 'DRT-0195' $(BUILD)/logs/6_0_eco.log)"
 
 include flow/views.mk
 

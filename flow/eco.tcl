@@ -1,14 +1,3 @@
-# Timing ECO on the routed database (make eco), run as a stage of its own.
-#
-# Reads the routed and filled database of the main build, the extracted parasitics of
-# the slow and fast corners (ECO_SPEF_slow and ECO_SPEF_fast, the hand-off views' SPEF),
-# mends setup and hold misses in flow mode, legalizes only the new and resized cells,
-# reroutes the nets whose pins changed or moved, fills again and writes 6_1_fill.odb of
-# the ECO build, from which the flow's final report and GDS steps continue.
-#
-# It prints the worst slacks before and after repair and a count of the touched nets;
-# it stops with an error where a parasitics file is missing or the design is left unrouted.
-
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
@@ -59,28 +48,35 @@ if {$open > 0} {
   error "eco: $open supply pins of held cells are on no net"
 }
 
-puts "eco: before repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+proc eco_slacks {stage} {
+  foreach corner {slow fast} {
+    puts [format "eco: %s, %s corner: setup WNS %.1f ps, hold WNS %.1f ps" $stage $corner \
+      [expr {[sta::worst_slack -max -scene $corner] * 1000.0}] [expr {[sta::worst_slack -min -scene $corner] * 1000.0}]]
+  }
+}
+set started [clock seconds]
+eco_slacks "before repair (views' parasitics)"
 
 remove_fillers
 global_route -start_incremental
 
-# core_rst_n reaches the held mux cells, so the flow's port buffering passed it by: it gets a
-# buffer beside its pin.
+# core_rst_n reaches the held mux cells, so the flow's port buffering can pass it by. Where its
+# net drives more than one buffer, it gets a buffer beside its pin.
 set port [$block findBTerm core_rst_n]
-set bpin [lindex [$port getBPins] 0]
-set box [$bpin getBBox]
-set dbu [$block getDbUnitsPerMicron]
-set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu + 1.0}]]
-foreach inst $held {
-  $inst setDoNotTouch 0
-}
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets core_rst_n] -location $location \
-  -buffer_name eco_input_core_rst_n
-foreach inst $held {
-  $inst setDoNotTouch 1
+set loads [[$port getNet] getITerms]
+if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  set bpin [lindex [$port getBPins] 0]
+  set box [$bpin getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu + 1.0}]]
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets core_rst_n] -location $location \
+    -buffer_name eco_input_core_rst_n
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
 }
 
 # slew at the SE pins of the clock gate copies (long scan enable nets), then setup and hold with
@@ -105,7 +101,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# nets whose pins changed or moved lose their wires
+# nets whose pins changed or moved
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -119,59 +115,46 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The router stops with DRT-1231 (a pin without an access point) where a torn net's pin on an
-# unchanged cell is hemmed in by its neighbours' wires, as the first run of this stage did on a
-# scan enable pin. The nets of the cells that abut each such cell in its row go too.
-set by_row {}
+set added 0
+set resized 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  dict lappend by_row [[$inst getBBox] yMin] $inst
-}
-set pinned {}
-dict for {name net} $touched {
-  foreach iterm [$net getITerms] {
-    dict set pinned [[$iterm getInst] getName] [$iterm getInst]
+  set name [$inst getName]
+  if {![info exists before($name)]} {
+    incr added
+  } elseif {[lindex $before($name) 1] ne [[$inst getMaster] getName]} {
+    incr resized
   }
 }
-set neighbours 0
-dict for {name inst} $pinned {
-  set box [$inst getBBox]
-  if {![dict exists $by_row [$box yMin]]} {
-    continue
-  }
-  foreach other [dict get $by_row [$box yMin]] {
-    set obox [$other getBBox]
-    if {[$obox xMax] < [$box xMin] || [$obox xMin] > [$box xMax]} {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
-          && ![dict exists $touched [$net getName]]} {
-        dict set touched [$net getName] $net
-        incr neighbours
-      }
-    }
-  }
-}
-puts "eco: $neighbours nets of abutting cells added"
+puts "eco: $added cells added, $resized resized, [dict size $touched] nets touched"
+eco_slacks "after repair (changed nets without parasitics)"
 
+global_route -end_incremental
+
+# The router stopped twice with DRT-1231 on unchanged flip-flops (an SE pin in iteration 0, an SI
+# pin in iteration 2) while the wires of the untouched nets stayed. Each pin crossed the boundary
+# of that iteration's routing window by a few nm, with all its access points on the far side. A
+# window that meets a pin through a kept wire, or through a guide that reaches the pin in another
+# gcell, then holds no access point of it. So every signal wire goes, and the router builds the
+# whole layout from the kept guides as in a full route.
 set torn 0
-dict for {name net} $touched {
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr torn
   }
 }
-puts "eco: [dict size $touched] nets touched, $torn wires torn up"
+puts "eco: $torn wires torn up, guides kept"
+puts "eco: repair and legalization took [expr {[clock seconds] - $started}] s"
 
-global_route -end_incremental
+set routed [clock seconds]
 set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1 \
   -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
+puts "eco: detailed route took [expr {[clock seconds] - $routed}] s, [detailed_route_num_drvs] violations left"
 if {![design_is_routed]} {
   error "eco: design has unrouted nets"
 }
@@ -179,9 +162,7 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-puts "eco: after repair (the touched nets on estimates until extraction)"
-report_worst_slack -max
-report_worst_slack -min
+puts "eco: [expr {[clock seconds] - $started}] s from repair to fill"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
