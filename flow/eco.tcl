@@ -51,7 +51,7 @@ if {$open > 0} {
 proc eco_slacks {stage} {
   foreach corner {slow fast} {
     puts [format "eco: %s, %s corner: setup WNS %.1f ps, hold WNS %.1f ps" $stage $corner \
-      [expr {[sta::worst_slack -max -scene $corner] * 1000.0}] [expr {[sta::worst_slack -min -scene $corner] * 1000.0}]]
+      [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
   }
 }
 set started [clock seconds]
@@ -136,27 +136,31 @@ global_route -end_incremental
 # window that meets a pin through a kept wire, or through a guide that reaches the pin in another
 # gcell, then holds no access point of it. So every signal wire goes, and the router builds the
 # whole layout from the kept guides as in a full route.
-set torn 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
+if {[dict size $touched] == 0} {
+  puts "eco: no cell changed, the routing is kept"
+} else {
+  set torn 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr torn
+    }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr torn
-  }
-}
-puts "eco: $torn wires torn up, guides kept"
-puts "eco: repair and legalization took [expr {[clock seconds] - $started}] s"
+  puts "eco: $torn wires torn up, guides kept"
+  puts "eco: repair and legalization took [expr {[clock seconds] - $started}] s"
 
-set routed [clock seconds]
-set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
-puts "eco: detailed route took [expr {[clock seconds] - $routed}] s, [detailed_route_num_drvs] violations left"
-if {![design_is_routed]} {
-  error "eco: design has unrouted nets"
+  set routed [clock seconds]
+  set_propagated_clock [all_clocks]
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
+  puts "eco: detailed route took [expr {[clock seconds] - $routed}] s, [detailed_route_num_drvs] violations left"
+  if {![design_is_routed]} {
+    error "eco: design has unrouted nets"
+  }
 }
 filler_placement $::env(FILL_CELLS)
 check_placement

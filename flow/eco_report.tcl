@@ -17,6 +17,6 @@ foreach corner {slow fast} {
 
 foreach corner {slow fast} {
   puts [format "eco: after the ECO (extracted), %s corner: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
-    [expr {[sta::worst_slack -max -scene $corner] * 1000.0}] [expr {[sta::worst_slack -min -scene $corner] * 1000.0}]]
+    [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
 }
 report_check_types -max_slew -violators
