@@ -3,13 +3,15 @@ design = "design.json"
 patience = 4
 
 # a run on an earlier stage: -D odb=build/cormorant_trm/3_place.odb
+# make signoff passes the ECO stage's database and GDS
 [vars]
 odb = "build/cormorant_trm/6_final.odb"
+gds = "build/cormorant_trm/6_final.gds"
 
 [files]
 synth = "build/cormorant_trm/1_2_yosys.v"
 odb = "$odb"
-gds = "build/cormorant_trm/6_final.gds"
+gds = "$gds"
 
 [[mode]]
 name = "fast"
