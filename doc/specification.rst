@@ -1015,9 +1015,20 @@ M1 and M2 carry the rails along the rows. M5 and M6 carry straps over the whole
 core (0.12 um and 0.288 um wide at a 5.4 um pitch), and M5 straps meet the
 macros' M4 supply pins in a macro grid. M8 and M9 carry the top straps, with
 the block's supply pins on M9. Signals use M1 to M7 only. The M8 straps are
-0.6 um wide at a 10.8 um pitch: each M5 to M8 via stack leaves an M6 pad as tall
-as the M8 strap is wide, and M6 may be at most 640 nm across (rule M6.W.2).
-M9 straps are 1.6 um wide at 21.6 um.
+0.6 um wide: each M5 to M8 via stack leaves an M6 pad as tall as the M8 strap
+is wide, and M6 may be at most 640 nm across (rule M6.W.2). One VDD and one VSS
+strap lie in every gap between the M6 pairs, 1.5 um apart, at a pitch of
+5.4 um for each net, so that the stacks land on no M6 strap. M9 straps are
+1.6 um wide at 21.6 um.
+
+The pitch of the M8 straps is set by the drop at the coalescing macros. With
+one pair in every second gap (10.8 um), the fourth full pass read 3.21% on VDD
+and 3.19% on VSS at the register files of the coalescing block, against 3%.
+The flow's grid analysis on that layout, with the sign-off run's instance
+powers and the block's M9 pins as sources, gave the same 3.21%; at half the
+resistance of M8 it gave 2.43%, of M5 3.02%, of M6 3.19%, and of M8 and the
+vias V5 to V8 together 1.99%. Twice the straps halve both, so the drop is
+expected near 2%.
 
 
 Budgets
