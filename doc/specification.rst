@@ -154,6 +154,19 @@ the L covers ``1 - 0.45^2 = 0.7975`` of the box. The box is therefore about
 31,000 um2, or 176 x 176 um, and the notch is 79 x 79 um. The outline is
 recomputed from the first synthesis.
 
+The outline is fixed at the netlist of the RTL freeze (``OUTLINE_SIDE`` in the
+flow's settings), so that a later netlist change does not move the die. That
+netlist has 8,577 um2 of cells, 1,302 um2 more once the scan flip-flops replace
+plain ones, and 4,213 um2 of macros (two 256x64 context banks at 512 contexts and ten
+128x64 register files), 14,092 um2 in all. At 53%
+the core L needs 26,589 um2. With a core margin *m* of 1.08 um and a notch of
+0.45 of the side *s*, the core L is ``(s - 2m)^2 - (0.45 s)^2``; solving for
+26,589 um2 and rounding up to the 0.27 um layout grid gives *s* = 185.49 um, a
+box of 34,406.5 um2. The notch is 0.45 x 185.49 um rounded to the layout grid,
+83.43 um, so its south edge is at y = 102.06 um. Its west edge is moved to the
+nearest M1 and M3 track, x = 102.069 um (see Floorplan), and the core L is
+26,650 um2.
+
 
 Units
 =====
@@ -377,12 +390,30 @@ At 1024 contexts the bank is ``{w, s[0]}`` and the bank address is
 contexts the bank is *w* and the address is ``s[7:0]``. The tag names the way,
 so a lookup reads exactly one bank.
 
-An insert waits in a three-entry insert buffer until its bank has no lookup in a
+An insert waits in a five-entry insert buffer until its bank has no lookup in a
 cycle, and is then written. Lookups compare the buffer as well as the bank. Where the buffer holds an
 insert for the context, its newest entry takes the place of the bank word,
-which still holds the previous request's word (fault F3). Lookups are never
-stalled by inserts. A request leaves for the fabric only after its
-insert is in the buffer, so no completion can find its entry missing.
+which still holds the previous request's word (fault F3). The newest matching
+entry is chosen from registers, beside the bank read, and the bank word, the
+chosen entry and the registered word each have their own key compare, so the
+bank's read data passes one select and one 8-bit compare before the hit
+register. Lookups are never stalled by inserts. A request leaves for the fabric
+only after its insert is in the buffer, so no completion can find its entry
+missing.
+
+The depth follows from the grant rate. At 512 contexts there are two banks, and
+a lookup in a cycle leaves one bank to the inserts. Free contexts are granted
+lowest first, so after some reuse consecutive grants often fall on one bank,
+and while lookups keep reading that bank the inserts wait. The allocator sees
+the buffer's room one cycle late, so with a grant in flight it needs two free
+entries (``insert_room2``), and a buffer of *D* entries lets grants run back to
+back with at most *D* - 2 inserts waiting. With three entries grants stopped
+whenever two inserts waited, and ``test=limits`` gave 200 grants of one domain in 201 to 210
+cycles over seeds 1 to 30 (205 or more at seeds 3, 9, 11, 17, 18 and 21). In the
+bench's runs up to four inserts waited at once in a six-entry buffer. With four
+entries 9 of 40 seeds took 201 cycles; with five, all 40 took 200. The buffer
+adds two entries of 74 bits and no logic to the grant loop, which reads only the
+registered room flags.
 
 A lookup hits when all of the following hold:
 
@@ -916,12 +947,20 @@ high.
 Floorplan
 =========
 
-Coordinates are in um from the southwest corner of the bounding box
-(176 x 176). The notch is the square above and right of (97, 97), where the
-translation unit sits. The die is drawn as an L polygon if every step and check
-accepts it. Otherwise the die is the box, and the notch gets no rows, a hard
-placement blockage, routing obstructions on every layer and an L-shaped LEF
-abstract.
+Coordinates are in um from the southwest corner of the bounding box. The plan
+took a box of 176 x 176 with the notch above and right of (97, 97); as built
+(Outline), the box is 185.49 x 185.49 and the notch, where the translation unit
+sits, lies above y = 102.06 and right of x = 102.069. The die is the box, and the
+notch gets no rows (they stop one core margin short of it), a hard placement
+blockage, routing obstructions on every layer and an L-shaped LEF abstract.
+
+The obstructions' edges are placed against the routing tracks. The west edge
+is on an M1 and M3 track, so that the last open track west of it is 36 nm from
+the edge and a via there keeps its M2 end 22 nm from the obstruction, against
+the M2 spacing of 18 nm. With the edge 27 nm east of a track, as the plain
+0.45 fraction of the side gave, that track stayed open for M3 wires and a via
+on it left an M2 end 13 nm from the obstruction, which the router did not
+repair. The south edge is on a row boundary, where M2 and M4 have tracks.
 
 Regions follow the data flow.
 
@@ -1003,7 +1042,7 @@ Clock corridor
 --------------
 
 A corridor about 12 um wide and free of macros runs north from the core clock
-pins on the south edge, just east of the coalescing block (x 85 to 97), to the
+pins on the south edge, just east of the coalescing block (x 85 to 102), to the
 tree's first branch point near the centroid of the sinks. The two muxes sit at
 its south end. ``clk_a`` and ``clk_b`` enter side by side so that their paths to
 the rate mux match, and the trunk does not detour around the coalescing block.
@@ -1136,23 +1175,69 @@ Clock tree
 ----------
 
 The insertion delay target is 350 ps from the clock pin, and the skew target
-80 ps, in both functional modes. The plan is the SLVT muxes at about 65 ps, the
-trunk along the corridor at about 60 ps, and four buffer levels with the clock
-gate counted as one of them at about 210 ps, which is 335 ps. The tree below the
-test mux is common to both sources, so skew closes for both at once, and only
-the input paths to the rate mux differ.
+80 ps, in both functional modes. The tree below the test mux is common to both
+sources, so skew closes for both at once, and only the input paths to the rate
+mux differ.
 
-Each clock gate is copied in layout until every copy drives one group of at
-most 16 registers within 30 um, placed at the group's centre, so the gates form
-the tree's last level beside the leaf buffers and no gated branch needs a tree
-of its own. The tree is built from the test mux output and from ``clk_ring``
-only, which keeps buffers off the nets above the muxes, where the muxes' own
-synchronizers sit. The wires from the rate mux and from ``clk_scan`` into the
-test mux's output gate, which stands at the tree's centre, each start with a
-buffer beside their driver. The rate mux's synchronizer flip-flops on
-``clk_a`` and on ``clk_b`` hang on a small clock buffer per port, so that no
-register sits on a clock port with no tree between. Each macro's clock pins hang
-on a buffer of their own, driven from the branch above the nearest register leaf.
+Both muxes stand at the south end of the clock corridor, centred on the
+``clk_a``, ``clk_b`` and ``clk_scan`` pins. The test mux's output gate drives a
+trunk buffer beside it, and the trunk runs north along the corridor to the
+tree's root buffer at the centre of the sinks, near the corridor's north end.
+The gate and the trunk buffer are held in place while the tree is built,
+because the builder would otherwise move the gate to the centre of its loads.
+
+Every register sits one cell below a leaf of one tree. Each clock gate is
+copied until every copy drives one group of at most 16 registers within 30 um
+(half perimeter), placed at the group's centre. The registers that no gate
+drives are grouped in the same way, and each group hangs on a ``BUFx4f``, whose
+delay at such a load matches that of the gate copies (``ICGx4``). The builder
+therefore sees only gate copies and group buffers on the trunk, clusters them
+in groups of at most 16 within 25 um behind leaf buffers, and builds one H-tree
+above the leaves. The tree uses SLVT ``BUFx16f`` from the trunk to the leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Stage, latest register, fast mode at SS, late derate
+     - Delay (ps)
+     - Arrival (ps)
+   * - Clock pin and rate mux
+     - 44
+     - 44
+   * - Test mux
+     - 27
+     - 71
+   * - Trunk buffer, trunk wire and root buffer
+     - 67
+     - 138
+   * - Three tree levels
+     - 107
+     - 246
+   * - Leaf buffer
+     - 58
+     - 304
+   * - Gate copy or group buffer
+     - 40
+     - 344
+
+These are placement estimates of the clock tree stage. Taken midway between the
+early and late arrivals, as the insertion check measures it, the latest
+register arrives at 315 ps and the mean is 290 ps. The figures are from trial 4
+of the run record "Clock tree of the first full pass", section "Trials on the
+fourth pass's placement".
+
+Each macro's clock pins are taken off before the tree is built and hang on a
+buffer of their own at the macro. That buffer is driven from the net above the
+tree leaf nearest the macro, so that it takes a leaf's place and the macro's
+heavy clock pins arrive with the registers around it.
+
+The tree is built from the trunk and from ``clk_ring`` only, which keeps
+buffers off the nets above the muxes, where the muxes' own synchronizers sit.
+The synchronizers hang on small clock buffers of their own: the rate mux's on
+``clk_a`` and ``clk_b``, and the test mux's on the rate mux output and on
+``clk_scan``. No register then sits on a clock port with no tree between, and
+the rate mux's output gate drives only the test mux and one buffer.
 
 Threshold voltage mix
 ---------------------
@@ -1259,14 +1344,13 @@ check ownership, data, order and deadlock. ``make model`` runs them outside
 CI, and each counterexample becomes a testbench test.
 
 The self-checking testbench is written from this specification and
-"Cormorant-TRM interface". Its tests and the figures they print are listed
-below.
+"Cormorant-TRM interface". Its runs and the figures they print are listed below.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - Test
+   * - Run
      - Content
    * - ``traffic_fast``, ``traffic_reduced``
      - mixed traffic on ``clk_a`` and on ``clk_b``
@@ -1303,12 +1387,20 @@ below.
      - each reset, and both together, asserted in every core or ring cycle of
        one configuration transfer
    * - ``resets_reduced``
-     - the reset cases of ``resets`` and ``reset_sweep`` on ``clk_b``
+     - the reset cases of ``test=resets`` and ``test=reset_sweep`` on ``clk_b``
 
 A separate script runs 100 rate switchovers at random phase, with resets at
 random phase in both rate modes, and writes the switchover record. It checks
 that no mux output pulse is shorter than 500 ps and that every outstanding
 completion returns intact.
+
+Each of the project's own checks on the layout is shown to catch a fault
+planted in a copy of the project and its build: the scan shift simulation a
+chain with one flip-flop bypassed, the clock tree check the clock gate and
+buffers above one register swapped to RVT, the switchover run clock mux
+requests that no longer wait for the other input's enable, and the cell share
+check cells swapped to SLVT until they make up 40%. The sign-off configuration
+lists these faults, and the sign-off run plants each one.
 
 Runs
 ----
@@ -1584,8 +1676,8 @@ translation unit may offer a request, the fabric may offer one completion, and
 every register of the request and completion pipelines moves. It holds the
 holding registers, the grant loop with its round-robin pointer, the
 outstanding counts, the two-stage free-context search with the offer, the
-generation count, the context table, the two-entry insert buffer, the
-registered entry, the lookup stages C1 to C3 with the forced miss of the final
+generation count, the context table, a two-entry insert buffer (five in the
+design), the registered entry, the lookup stages C1 to C3 with the forced miss of the final
 completion, slot reservation with P, slot_hold, placement, the order queue,
 the output sequencer and the release. It has only the stalls and bypasses
 that this specification states.
@@ -1910,3 +2002,4 @@ What the models leave out
 - The messages model has one set, so its tag is the key and F1 cannot occur
   there.
 - Throughput and latency are not checked.
+
