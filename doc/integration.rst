@@ -269,8 +269,9 @@ Hand-off views
 ==============
 
 The views are built from the routed database by ``make -f flow/Makefile
-views`` into ``build/cormorant_trm/views``. Each view is written in a separate
-OpenROAD session.
+views`` into ``build/cormorant_trm/views``. ``make signoff`` builds them from
+the timing ECO's database instead, into ``build/cormorant_trm_eco/views``.
+Each view is written in a separate OpenROAD session.
 
 .. list-table::
    :header-rows: 1

@@ -130,12 +130,11 @@ eco_slacks "after repair (changed nets without parasitics)"
 
 global_route -end_incremental
 
-# The router stopped twice with DRT-1231 on unchanged flip-flops (an SE pin in iteration 0, an SI
-# pin in iteration 2) while the wires of the untouched nets stayed. Each pin crossed the boundary
-# of that iteration's routing window by a few nm, with all its access points on the far side. A
-# window that meets a pin through a kept wire, or through a guide that reaches the pin in another
-# gcell, then holds no access point of it. So every signal wire goes, and the router builds the
-# whole layout from the kept guides as in a full route.
+# With the wires of untouched nets kept, the router stopped twice with DRT-1231 on unchanged
+# flip-flops (an SE pin in iteration 0, an SI pin in iteration 2). Each pin reached 2 to 32 nm past
+# the edge of that iteration's routing window, and the router gives up when a window takes in a pin
+# with none of the pin's access points inside it. The full routes of these placements never did, so
+# every signal wire goes and the router builds the whole layout from the kept guides.
 if {[dict size $touched] == 0} {
   puts "eco: no cell changed, the routing is kept"
 } else {

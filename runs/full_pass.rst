@@ -316,3 +316,99 @@ the working session ended; it was not taken further.
   0.534 um, and of the clock mux cells' supply pins only the 8 of the four
   inverters added after the power grid are on no net (the final report's
   global_connect ties those), against 56 in the third pass at that stage.
+
+ECO stage
+---------
+
+Both stops of the third pass's ECO (``make eco``, runs 2 and 3 above) were
+on scan flip-flops (``SDFHx1_ASAP7_75t_R``) that the ECO had not changed. In
+the pass's routed database each pin reaches just past the edge of the
+routing window of the iteration that stopped (windows of 7 gcells of
+0.57 um, offset 0 in iteration 0 and -5 gcells in iteration 2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin (run, iteration)
+     - pin shape, x (um)
+     - window edge, x (um)
+     - preferred access point, x (um)
+   * - ``u_req_egress.skid[156]$_DFF_P_/SE`` (2, 0)
+     - 86.773 to 87.812
+     - 87.780
+     - 87.777
+   * - ``u_slot_ctl.passthrough[13][16]$_DFF_P_/SI`` (3, 2)
+     - 116.723 to 116.852
+     - 116.850
+     - 116.757
+
+The router raises DRT-1231 when a window takes in a pin, through a global
+route pin or a wire end on it, and none of the pin's access points lies
+inside the window. Pin access itself does not change on a routed database.
+Run on the fourth pass's routed database with every wire kept, and again
+with all 63,234 signal wires torn up, it gave the figures of that pass's own
+route in both cases (15,252 access points generated, 12,880 valid via and
+105 valid planar access points, no pin without one), so other nets' wires
+are not taken as obstacles. Cells did not move either: the legalization of
+run 3 moved 730 cells, the new and resized ones. Tearing up the nets of
+abutting cells only moved the stop from iteration 0 to iteration 2, and the
+full routes of these placements never raised it. The stage now tears
+up every signal wire after the incremental global route and routes the whole
+layout from the kept guides, as a full route does. Which wire or guide
+brought each pin into the far window was not found, since the failed
+sessions kept no database.
+
+``make eco`` at ``0fe7975`` ran on copies of the fourth pass's routed
+database (``84074f6``) and the SPEF of its views, on six threads pinned to
+cores 8 to 13. The figures before and after repair are from the stage's own
+session (flow constraints, views' parasitics, changed nets without
+parasitics after repair); the fourth pass's sign-off run had setup -15.3 ps
+in fast mode at SS over 7 clock gate enables (-47.2 ps in all), hold
++3.2 ps at FF, and 39 to 40 SE pins of clock gate copies at up to 418 ps of
+slew against 320 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before repair
+     - after repair
+   * - setup WNS, slow corner
+     - -15.3 ps
+     - +12.8 ps
+   * - hold WNS, fast corner
+     - -0.9 ps
+     - +6.7 ps
+   * - setup WNS, fast corner
+     - +180.3 ps
+     - +180.3 ps
+   * - hold WNS, slow corner
+     - +16.3 ps
+     - +16.3 ps
+
+The repair took 63 s: ``repair_design`` found 5 slew violations and put 5
+buffers in 5 nets, setup repair swapped the threshold of 2 cells, and hold
+repair put 97 buffers on 104 endpoints at the 8 ps margin (RSZ-0064: not
+every endpoint within it). That is 102 cells added and 2 resized, with 213
+nets touched and 63,123 wires torn up. ``core_rst_n`` already drove only
+its input buffer, so it got none. Pin access took 4 min 37 s, and
+iteration 0 took 15.5 minutes and left 23,409 violations (the fourth pass's own
+route: 23,318) with no DRT-1231, where run 2 had stopped. The session ended
+with a termination signal 3.5 minutes into iteration 1 (25.6 GB in use on
+six threads), when another layout's detailed route started on the machine::
+
+  [INFO DRT-0199]   Number of violations = 23409.
+  [INFO DRT-0195] Start 1st optimization iteration.
+  Terminated
+  make[2]: *** [/opt/orfs/flow/Makefile:839: run] Error 143
+
+The stage's extracted report (``flow/eco_report.tcl``), tried on the fourth
+pass's own final database, read setup -15.3 ps at the slow corner, hold
+-0.9 ps at the fast corner and 40 SE pins over the slew limit, the worst at
+417.7 ps: the figures of the views' SPEF above and of the sign-off run's
+slew at FF. So ``repair_design`` saw 5 nets where 40 pins were over, and
+judged its new buffers without wire parasitics. Fill, GDS and the extracted
+figures after the ECO were not reached, and neither the router's convergence nor the slew at the SE pins
+after extraction is known. ``make signoff`` now runs the stage after the
+layout and gives its database to the views, the sign-off run and the own
+checks; that sequence has not yet run.

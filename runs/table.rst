@@ -139,3 +139,13 @@ macros and taps.
      - 1 router violation; 133 M6.W.2 markers in 73 of 361 windows
      - 59,449
      - 11,170
+   * - ECO stage on the fourth pass's routed database (``84074f6``)
+     - ``0fe7975``
+     - detailed route, iteration 1 (session ended by a termination signal)
+     - +12.8 after repair, before routing (-15.3 before)
+     - not read
+     - +6.7 after repair, before routing (-0.9 before)
+     - not run (incremental global route)
+     - 23,409 after iteration 0
+     - 61,789 and 102 added, 2 resized
+     - not read

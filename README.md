@@ -22,7 +22,8 @@ run. Flat timing across a hierarchy does not apply: the block is one level.
 Since that pass, the flow connects the clock mux cells to the supply, narrows the M8 straps under
 the M6 width rule, buffers the rate mux's synchronizer clocks and `core_rst_n`, repairs with larger
 setup, hold and slew margins and ends route repair when it stops gaining; `make eco`, a timing ECO
-stage on the routed database, does not yet get through detailed routing. These are measured only as
+stage on the routed database, now routes the whole layout again from the kept guides, and `make
+signoff` runs it between the layout and the views, but neither has yet run to its end. These are measured only as
 the section "Open items" says: at the floorplan and clock tree stages, and in a fourth pass from a
 clean clone of `84074f6` that reached global route (setup +10.43 ps and hold +6.83 ps after the
 clock tree with 3,752 hold cells, no overflow), not yet at sign-off.
@@ -83,16 +84,16 @@ core L is 26,649 um2.
   committed and seen at the floorplan and clock tree stages only; the timing, slew and port buffer
   items are taken by the flow's margins and the clock tree stage (next item), also unmeasured at
   sign-off.
-- `make eco` has not yet produced a layout. On the third pass's routed database it read -8.45 ps of
-  setup and -3.72 ps of hold from the views' SPEF (sign-off: -8.45 and -4.26), connected the 48
-  supply pins, and repaired 8 slew nets with 11 buffers, setup with 13 threshold swaps and hold
-  with 704 cells at an 8 ps margin. Its detailed route then stopped with DRT-1231 (a pin without an
-  access point) on a scan enable pin of an unchanged flip-flop, in iteration 0. With the nets of
-  abutting cells torn up as well (9,453 nets), it reached iteration 2 (12,123, then 1,374
-  violations) and stopped with DRT-1231 on another flip-flop's scan input. So the flow now takes
-  the misses at their source instead: hold and setup margins of 10 ps and a slew margin of 15%
-  (`flow/config.mk`), and the input buffer on `core_rst_n` at the clock tree stage; these are not
-  yet seen in a full pass.
+- `make eco` has not yet produced a layout. Its two DRT-1231 stops on the third pass's database were
+  on unchanged flip-flop pins that reach 2 to 32 nm past the edge of that iteration's routing
+  window, with their access points on the near side (run record "ECO stage"). The stage now tears
+  up every signal wire after the incremental global route and routes the whole layout from the
+  kept guides. On the fourth pass's database it raised setup at the slow corner from -15.3 ps to
+  +12.8 ps and hold at the fast corner from -0.9 ps to +6.7 ps (its own session, before routing)
+  with 102 cells added and 2 resized, and its detailed route passed iteration 0 (23,409
+  violations) without DRT-1231 before the session was ended in iteration 1. Convergence, the
+  extracted slack after the ECO and the slew of the clock gates' SE pins (40 pins up to 418 ps
+  against 320 ps before it, 5 nets buffered on the views' parasitics) are not yet measured.
 - `scripts/clock_tree` fails at the slow corner: the latest register is clocked at 355.0 ps in fast
   mode (353.8 ps in reduced), against 350 ps; the mean is 319.6 ps and skew 59.0 ps. Clock gate
   copies add a level behind the leaf buffers, and the worst setup path loses 56 ps to that skew.
@@ -135,8 +136,8 @@ core L is 26,649 um2.
 | `make switchover` | 100 rate switchovers with resets at random phase; writes `runs/switchover.rst` |
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | the two Murphi models (needs the Debian package `rumur`; not run in CI) |
-| `make signoff` | the flow to GDS, the views, the full sign-off run and the own checks (`scripts/signoff_all`); with `SIGNOFF_RECORD=1` the run writes `runs/signoff.csv` |
-| `make eco` | timing ECO on the routed database into `build/cormorant_trm_eco/`, from the views' SPEF (needs `make views`); does not yet get through detailed routing |
+| `make signoff` | the flow to GDS, the timing ECO, the views, the full sign-off run and the own checks on the ECO's database (`scripts/signoff_all`); with `SIGNOFF_RECORD=1` the run writes `runs/signoff.csv` |
+| `make eco` | timing ECO on the routed database into `build/cormorant_trm_eco/`, from the SPEF of the layout's views (built first where missing), with the worst slacks before and after, the cells added and resized, the wires torn up, the router's iterations and violations and the run times |
 | `scripts/signoff_summary REPORT --run TEXT` | a check table for `runs/` from a sign-off run's `report.json` |
 | `scripts/timing_tables [RUN] [--rst FILE] [--excerpts FOLDER]` | worst setup and hold slack of each clock and port group in every mode and corner from a sign-off run (`build/signoff/full`) for the integration notes (`doc/timing.rst`), and the three worst setup and hold paths of each mode as `runs/timing_MODE.txt`; fails on a missing report, section or unreadable line |
 | `klayout -zz -r scripts/layout_picture.py -rd def=DEF -rd png=PNG [-rd mode=readme]` | a picture of a placed or routed DEF; the readme mode draws the 800-pixel picture above (cells, macros by unit, notch, pins by interface, edge names) |
