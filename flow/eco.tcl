@@ -79,8 +79,61 @@ if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] g
   }
 }
 
-# slew at the SE pins of the clock gate copies (long scan enable nets), then setup and hold with
-# the margins that the extracted parasitics were found to need against the sign-off timing
+# On the fourth pass's parasitics 40 SE pins of clock gate copies were at up to 418 ps, all on one
+# scan enable net of 108 loads over 73 um, and repair_design put 87 of the loads under one buffer
+# that it judged without wire. So the loads of every clock gate enable net with a pin within 10%
+# of the libraries' default max_transition (320 ps) are split by position, in columns and then
+# rows, under buffers of 24 loads at most.
+set slew_limit [expr {320 * 0.9}]
+set group_size 24
+set enable_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm SE] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > $group_size + 1
+        && [get_property [get_pins [$inst getName]/SE] slew_max] > $slew_limit} {
+      dict set enable_nets [$net getName] $net
+    }
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set enable_buffers 0
+dict for {name net} $enable_nets {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y [$iterm getName]]
+    }
+  }
+  set groups [expr {int(ceil(double([llength $loads]) / $group_size))}]
+  set columns [expr {int(ceil(sqrt($groups)))}]
+  set per_column [expr {int(ceil(double([llength $loads]) / $columns))}]
+  set loads [lsort -integer -index 0 $loads]
+  for {set column 0} {$column < $columns} {incr column} {
+    set column_loads [lsort -integer -index 1 [lrange $loads [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
+    for {set first 0} {$first < [llength $column_loads]} {incr first $group_size} {
+      set group [lrange $column_loads $first [expr {$first + $group_size - 1}]]
+      set pins {}
+      set x_sum 0
+      set y_sum 0
+      foreach load $group {
+        lassign $load x y pin
+        lappend pins [get_pins $pin]
+        incr x_sum $x
+        incr y_sum $y
+      }
+      set location [list [expr {double($x_sum) / [llength $group] / $dbu}] [expr {double($y_sum) / [llength $group] / $dbu}]]
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -load_pins $pins -location $location \
+        -buffer_name eco_enable_buffer_
+      incr enable_buffers
+    }
+  }
+}
+puts "eco: [dict size $enable_nets] clock gate enable nets split under $enable_buffers buffers"
+
+# slew elsewhere, then setup and hold with the margins that the extracted parasitics were found
+# to need against the sign-off timing
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

@@ -406,8 +406,14 @@ The stage's extracted report (``flow/eco_report.tcl``), tried on the fourth
 pass's own final database, read setup -15.3 ps at the slow corner, hold
 -0.9 ps at the fast corner and 40 SE pins over the slew limit, the worst at
 417.7 ps: the figures of the views' SPEF above and of the sign-off run's
-slew at FF. So ``repair_design`` saw 5 nets where 40 pins were over, and
-judged its new buffers without wire parasitics. Fill, GDS and the extracted
+slew at FF. All 40 pins are on one scan enable net (``net16395``, 108 loads over
+73 um, driven by a ``BUFx24``), and ``repair_design`` put 87 of its loads
+under one new ``BUFx24`` that it judged without wire parasitics. The stage
+now splits such a net first: every clock gate enable net with an SE pin
+within 10% of the 320 ps limit gets its loads split by position under
+``BUFx12`` buffers of at most 24 loads. Tried on the same database with the
+views' parasitics, that split 2 nets under 10 buffers of 12 to 24 loads; its
+slew after routing is not yet measured. Fill, GDS and the extracted
 figures after the ECO were not reached, and neither the router's convergence nor the slew at the SE pins
 after extraction is known. ``make signoff`` now runs the stage after the
 layout and gives its database to the views, the sign-off run and the own

@@ -92,8 +92,9 @@ core L is 26,649 um2.
   +12.8 ps and hold at the fast corner from -0.9 ps to +6.7 ps (its own session, before routing)
   with 102 cells added and 2 resized, and its detailed route passed iteration 0 (23,409
   violations) without DRT-1231 before the session was ended in iteration 1. Convergence, the
-  extracted slack after the ECO and the slew of the clock gates' SE pins (40 pins up to 418 ps
-  against 320 ps before it, 5 nets buffered on the views' parasitics) are not yet measured.
+  extracted slack after the ECO and the slew of the clock gates' SE pins are not yet measured. Those
+  40 pins (up to 418 ps against 320 ps) share one scan enable net of 108 loads, whose loads the
+  stage now splits by position under 24-load buffers before `repair_design`.
 - `scripts/clock_tree` fails at the slow corner: the latest register is clocked at 355.0 ps in fast
   mode (353.8 ps in reduced), against 350 ps; the mean is 319.6 ps and skew 59.0 ps. Clock gate
   copies add a level behind the leaf buffers, and the worst setup path loses 56 ps to that skew.
