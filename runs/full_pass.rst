@@ -412,8 +412,11 @@ under one new ``BUFx24`` that it judged without wire parasitics. The stage
 now splits such a net first: every clock gate enable net with an SE pin
 within 10% of the 320 ps limit gets its loads split by position under
 ``BUFx12`` buffers of at most 24 loads. Tried on the same database with the
-views' parasitics, that split 2 nets under 10 buffers of 12 to 24 loads; its
-slew after routing is not yet measured. Fill, GDS and the extracted
+views' parasitics, that split 2 nets under 10 buffers of 12 to 24 loads. The
+stage at ``a8db46c``, run on the same copies up to its tear-up, then found 3
+slew violations (4 buffers), and with the same 2 threshold swaps and 97 hold
+buffers it added 111 cells and touched 223 nets, for the same slacks before
+routing. Its slew after routing is not yet measured. Fill, GDS and the extracted
 figures after the ECO were not reached, and neither the router's convergence nor the slew at the SE pins
 after extraction is known. ``make signoff`` now runs the stage after the
 layout and gives its database to the views, the sign-off run and the own
