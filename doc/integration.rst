@@ -306,11 +306,12 @@ The views are built from the routed database by ``make views``, which runs
 ``make -f flow/Makefile views``. The rules are in ``flow/views.mk``, and each
 view is written in an OpenROAD session of its own into
 ``build/cormorant_trm/views``. ``make signoff`` builds them after the layout
-(``make -f flow/Makefile final``) and before the sign-off run. The database,
-the GDS and the folder can be changed with ``VIEW_ODB``, ``VIEW_GDS`` and
-``VIEW_DIR``. ``VIEW_PARASITICS=placement`` with a placed database writes
-placement estimates instead of an extraction, to try the views before
-routing, and is not for hand-off.
+and the timing ECO, from the ECO's database, into
+``build/cormorant_trm_eco/views`` (from the layout's own database where the ECO
+stage fails). The database, the GDS and the folder can be changed with
+``VIEW_ODB``, ``VIEW_GDS`` and ``VIEW_DIR``. ``VIEW_PARASITICS=placement`` with
+a placed database writes placement estimates instead of an extraction, to try
+the views before routing, and is not for hand-off.
 
 .. list-table::
    :header-rows: 1
