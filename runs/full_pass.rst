@@ -468,3 +468,54 @@ figures after the ECO were not reached, and neither the router's convergence nor
 after extraction is known. ``make signoff`` now runs the stage after the
 layout and gives its database to the views, the sign-off run and the own
 checks; that sequence has not yet run.
+
+Fifth full pass
+---------------
+
+``make signoff`` with ``SIGNOFF_RECORD=1`` in a clean clone of the project
+beside the locked limits, so that ``lock`` is judged, eight threads on cores 0
+to 7 for the flow and the sign-off run. It carries the five-entry insert buffer
+(the only RTL change since the freeze), the fixed outline, the notch edge on a
+track, the host data pins under their macro pairs, the clock tree with every
+register one cell below the leaves and the muxes and trunk in the corridor,
+M8 straps in every gap, the buffer tree on the gate copies' SE pins, the
+setup margin of 25 ps, and the ECO stage. The clone was brought up to date
+between stages, and make rebuilt each stage whose scripts changed: synthesis
+and the floorplan's first steps ran at ``bf3dfdd``, the power grid and every
+later stage up to global route at ``eb54bd0``, and routing at ``4457640``. The
+flow and RTL files that those stages read are the same at the final commit;
+the later commits change documents, the bench, the ECO stage and the final
+report's net renaming.
+
+- Synthesis: 54,523 cells, 12,933 um2 with the macros; the outline step read
+  8,806 um2 of cells, 1,313 um2 of scan growth and 4,213 um2 of macros, 53.8%
+  of the fixed core L (53% at the freeze).
+- Floorplan: the notch's west edge at x = 102.069 um, rows cut at 100.989 um.
+- Placement: utilization of the L 54.7% (``scripts/cell_share`` on
+  ``3_place.odb``: 10,371 um2 of cells, 56,279 cells).
+- Clock tree: 214 clock gates, 1,865 copies; 45 scan enable nets with 2,079
+  gate copy SE pins under 329 buffers; the muxes moved 9.04 um east to the
+  clock pins; 4,818 registers in 518 groups. After repair setup -2.75 ps and
+  hold +6.91 ps (3,670 hold cells); the setup repair at a 25 ps margin ended
+  at its iteration limit on clock gate copies' ENA pins.
+- Global route: no overflow (M2 48.1%, M3 48.6%); repair reached setup
+  +25.03 ps and hold +7.25 ps (42 setup buffers, 796 hold cells).
+- Detailed route: 41.5 minutes (5 h 06 min of CPU, 26.5 GB peak), 23,825
+  violations after iteration 0, then 3,095, 2,025, 43, 4, 2, 2 and 0 after
+  iteration 7. Layout to GDS 3,064 s.
+- Routed layout: utilization of the L 59.6% (11,680 um2 of cells), SLVT 5.4%.
+
+ECO stage: on the views' SPEF it read setup +14.4 ps at the slow corner and
+hold +5.4 ps at the fast corner (flow mode, which leaves ``scan_en`` free), so
+with its hold margin of 8 ps it added 83 hold cells, touched 166 nets, and
+tore up all 65,529 signal wires to route the layout again from the kept
+guides: 23,981 violations after iteration 0, 3,094 after iteration 1.
+
+A sign-off trial on the layout's own database (a second ``signoff run`` into a
+folder outside the clone, six threads on the other cores while the ECO
+routed) stopped on every netlist reader: the scan enable tree named each
+buffer's output net after the buffer (``se_buffer_N``), and Verilog has one
+name space for both. The final report stage now renames such nets (329 in
+this layout), and that stage was run again on the layout's database. The
+trial, run again, passed setup, slew and IR drop, the three rows left in
+``signoff/pending``, which was then emptied.
