@@ -64,8 +64,10 @@ port.
 The chip clock tree must therefore deliver the partners' clocks aligned with
 the block's port registers. The block's insertion delay is part of the
 latency that the chip tree balances. Its target is 350 ps from the clock pins.
-In the third full pass (run record "First full pass") the latest register was
-clocked at 355.0 ps and the mean at 319.6 ps at the slow corner in fast mode.
+In the fifth full pass (run record "First full pass", section "Fifth full
+pass") the latest register was clocked at 317.3 ps and the mean at 282.1 ps at
+the slow corner in fast mode (316.6 ps and 281.4 ps in reduced mode), with a
+register skew of 74.2 ps.
 
 .. include:: pin_order.rst
 
@@ -77,9 +79,9 @@ Sign-off checks the block in the modes ``fast``, ``reduced`` and ``shift`` at
 the slow (SS, 0.63 V, 100 C), typical and fast (FF, 0.77 V, 0 C) corners, with
 5% on-chip variation. Setup must be met at SS, and hold at SS and FF. The
 tables give the worst slack of each clock and of each group of ports in every
-mode and corner, from the sign-off run of the third full pass (run record
-"First full pass", section "Third full pass"), which ended SIGNOFF FAIL. The
-block is not signed off. Paths that start or end at an SRAM macro are timed on
+mode and corner, from the sign-off run of the fifth full pass (run record
+"First full pass", section "Fifth full pass, sign-off"), which ended SIGNOFF
+PASS in every mode on the ECO stage's routed database. Paths that start or end at an SRAM macro are timed on
 the macro's typical view with a 10% derate at every corner, so their slacks,
 and any table entry that such a path sets, are estimates.
 
@@ -359,10 +361,10 @@ the views before routing, and is not for hand-off.
      - ``6_final.odb``, the slow SPEF and the committed constraints, whose
        port delays count from the mean clock arrival at each corner
 
-The views of the ECO stage's database would be built by the same rules with
-``BUILD=build/cormorant_trm_eco``. The ECO stage has not yet produced a routed
-database, so no such views exist, and the hand-off views are those of the main
-build.
+The views of the ECO stage's database are built by the same rules with
+``BUILD=build/cormorant_trm_eco``, as ``make signoff`` does; they are the
+hand-off views, into ``build/cormorant_trm_eco/views``. In the fifth full pass
+they took 572 s.
 
 The abstract's size is the bounding box. Its obstructions cover the L on
 each layer that the block occupies, up to M9 and Pad, and leave the notch

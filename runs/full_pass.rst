@@ -519,3 +519,60 @@ name space for both. The final report stage now renames such nets (329 in
 this layout), and that stage was run again on the layout's database. The
 trial, run again, passed setup, slew and IR drop, the three rows left in
 ``signoff/pending``, which was then emptied.
+
+Fifth full pass, sign-off
+-------------------------
+
+The ECO stage's detailed route took 58 minutes (7 iterations, 0 violations
+left); on the views' SPEF of its database it read setup +16.8 ps at the slow
+corner and hold +5.2 ps at the fast corner (flow mode). Its final report
+renamed 329 nets. The views took 572 s and the sign-off run 3,289 s, partly
+beside the CI rehearsal on the other cores.
+
+SIGNOFF PASS: 29 checks passed (lock, design, bench, coverage, mutants,
+gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
+routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical,
+sdc, constrained, exceptions, goals, faults); frozen, antenna, rebuilt and
+levels had nothing to judge; record was written (``--record``). The check
+table is ``runs/signoff_run.rst``.
+
+Each class of the fourth pass's misses, with its cause, fix and figures:
+
+- Supply and drop. Fourth pass: every supply pin on its net (the held clock
+  mux cells connected while their hold is lifted), but ``drop/VDD`` 3.2116 %
+  and ``drop/VSS`` 3.1854 % (at most 3), at the coalescing register files,
+  with one M8 strap pair in every second gap between the M6 pairs. The grid
+  trial found M8 and the stacks below it to be most of the drop. Fix: a pair
+  in every gap. Fifth pass: ``drop/VDD 1.7484 %``, ``drop/VSS 1.6311 %``.
+- Design rules and routing. Third pass: 133 M6.W.2 markers (M6 pads of
+  1.6 um M8 straps' via stacks) and one M2 spacing at the notch, a wire end
+  13 nm from the obstruction because the notch's west edge lay 27 nm east of
+  an M1/M3 track, which left that track open for M3 wires but not for a via's
+  M2 end. Fixes: M8 straps of 0.6 um; the notch's west edge on a track. Fourth
+  and fifth passes: 0 drc markers, 0 router violations. The kit has no antenna
+  rules, so ``antenna`` had nothing to judge (N/A).
+- Clock tree. Third pass: latest register 355.0 ps at the slow corner, skew
+  59.0 ps, gated registers one level deeper than plain ones. Fix: plain
+  registers in groups behind a buffer level with the gate copies, one tree
+  below a trunk buffer, the muxes moved to the clock pins at the corridor's
+  south end, BUFx16f cells (run record "Clock tree of the first full pass",
+  trials 1 to 4). Fifth pass: see the own checks below; the clock-pin slew at
+  the typical corner is 58.87 ps against 60 ps.
+- Timing. Fourth pass: setup -15.3 ps at the clock gate copies' ENA pins
+  with a flow margin of 10 ps, where the flow had read +10.42 ps at global
+  route (a gap of 25.7 ps); hold +3.2 ps, where the flow had read +7.24 ps (a
+  gap of 4.0 ps). Fix: a setup margin of 25 ps, the measured gap; the hold
+  margin stays at 10 ps. Fifth pass: the flow read +25.03 ps at global route
+  and sign-off +16.8 ps (fast mode at SS), a gap of 8.2 ps; hold +4.0 ps at FF
+  (flow +7.25 ps). No exception was added.
+- Electrical. Fourth pass: 39 to 40 SE pins of clock gate copies over the
+  320 ps slew limit, worst 400 ps, on nets that the flow holds constant and
+  repair passes by. Fix: a buffer tree on those pins at the clock tree stage
+  (45 nets, 2,079 pins, 329 buffers, no net over 12 pins). Fifth pass:
+  ``electrical`` passes, 19 of 19 items.
+- ECO stage. Cause of the earlier DRT-1231 stops: pins of unchanged
+  flip-flops that reach a few nm past the edge of a routing window, with
+  their access points outside it. Fix: every signal wire is torn up after the
+  incremental global route and the layout is routed again from the kept
+  guides. Fifth pass: before, setup +14.4 ps and hold +5.4 ps; 83 hold cells;
+  after, setup +16.8 ps and hold +5.2 ps, 0 violations.

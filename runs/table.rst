@@ -159,3 +159,13 @@ macros and taps.
      - 23,409 after iteration 0
      - 61,789 and 102 added, 2 resized
      - not read
+   * - fifth full pass, ``make signoff`` in a clean clone beside the locked limits (ECO stage's database)
+     - ``94157db``
+     - sign-off run on the routed layout (extracted parasitics): SIGNOFF PASS
+     - +16.8
+     - 0
+     - +4.0
+     - 0 on every layer (M2 48.1%, M3 48.6% of resources)
+     - 0 router violations; 0 drc markers
+     - 64,258
+     - 11,689
