@@ -99,7 +99,10 @@ Open:
   releases between domains, which the interface leaves free; no test kills them, and the
   specification's test plan gives the argument for each (section "Mutants without a port
   difference").
-- The release run (`signoff run --release`) has not been made.
+- Release 1.0 is not made. A `signoff run --release` from a clean clone of `60a6cb4` beside the
+  locked limits, on the fifth pass's build, had passed every check it had reported (lock to goals)
+  but had not yet reported `faults` and `record` when it was stopped at the end of the working
+  session, so it gave no verdict and counts for nothing.
 - Model checking (`make model`) runs outside CI; what the two models leave out is listed in the
   specification, section "Protocol models".
 
