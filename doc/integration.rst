@@ -11,6 +11,28 @@ the netlist, SPEF, the SDC of each mode and the pin order. Timing in the Liberty
 on macro models that have only a typical view, so it is an estimate.
 
 
+Release
+=======
+
+Release 1.0 is commit ``fb70be0``. Its layout is the ECO stage's routed
+database of the fifth full pass (``6_final.odb``, SHA-256
+``52419ffd8c23dc44389f8516610090cc8e849ef9123f5e5ad1ba17b0728012db``;
+``6_final.gds``, SHA-256
+``527ab051044e2535b93a6754296d74959bd32b836942c87d3b531ffa6c3f8c7c``), built
+by ``make signoff`` at commit ``94157db``; the commits after it change only
+documents and run records, so ``make signoff`` at the release commit builds
+the same flow's layout and its views (section "Hand-off views"). The release
+run, ``signoff run --release`` on that database beside the locked limits, ended
+with SIGNOFF PASS and nothing open (run record "Release 1.0 run"). The views
+are not part of the repository.
+
+One item of the pin plan is not met in this release: ``host_cpl_data[256]``,
+the first pin of the east column's host data, lies at x = 59.868 um, 72 nm west
+of the span of the macro pair that holds its slice (59.94 to 84.66 um). It is
+on the south edge, on M5 and in bit order like its neighbours, so only its
+place against the macro column differs.
+
+
 Pins
 ====
 

@@ -169,3 +169,13 @@ macros and taps.
      - 0 router violations; 0 drc markers
      - 64,258
      - 11,689
+   * - release 1.0, ``signoff run --release`` in a clean clone beside the locked limits, on the fifth pass's ECO database
+     - ``fb70be0``
+     - release run: SIGNOFF PASS, nothing open
+     - +16.8
+     - 0
+     - +4.0
+     - not run (routed layout read)
+     - 0 router violations; 0 drc markers
+     - 64,258
+     - 11,689
