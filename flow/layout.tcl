@@ -69,3 +69,9 @@ proc slot_block {geometry} {
     corridor_x [expr {$x + $block_width}] \
     corridor_width [expr {[dict get $geometry notch_x] - $x - $block_width}]]
 }
+
+# x of the west edge of a column (0 or 1) of coalescing macro pairs, on the placement grid: the
+# macros and the host data pins under them both take it from here
+proc slot_column_x {slots column} {
+  return [snap [expr {[dict get $slots x] + $column * ([dict get $slots pair_width] + $::slot_column_gap)}]]
+}

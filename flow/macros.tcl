@@ -125,7 +125,7 @@ set slot_height [dict get $slots macro_height]
 for {set pair 0} {$pair < 4} {incr pair} {
   set column [expr {$pair / 2}]
   set row [expr {$pair % 2}]
-  set x [snap [expr {$slot_x + $column * ($slot_pair_width + $::slot_column_gap)}]]
+  set x [slot_column_x $slots $column]
   set y [snap [expr {$slot_y + $row * ($slot_height + $::slot_row_gap)}]]
   place_pair [lindex $slot_macros [expr {2 * $pair}] 1] [lindex $slot_macros [expr {2 * $pair + 1}] 1] $x $y $::slot_pair_channel
 }

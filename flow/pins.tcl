@@ -64,6 +64,12 @@ proc place_edge {names edge from to} {
   foreach name $names {
     set along [expr {$from + ($index + 0.5) * $pitch}]
     set along [expr {$origin + round(($along - $origin) / $step) * $step}]
+    # the nearest track can lie up to half a step outside the range: take the next one inside
+    if {$along < $from} {
+      set along [expr {$along + $step}]
+    } elseif {$along > $to} {
+      set along [expr {$along - $step}]
+    }
     switch $edge {
       west {set location [list [expr {$length / 2}] $along]}
       east {set location [list [expr {$side - $length / 2}] $along]}
@@ -90,13 +96,16 @@ place_edge [buses fab_cpl_valid fab_cpl_ready fab_cpl_sop fab_cpl_eop fab_cpl_hd
 
 # south edge, west to east: host data in slice order, each half under the column of macro pairs
 # that holds its four slices (not under the gap between the columns), core clocks and straps in
-# the clock corridor, then host header and control under the south arm
-set slot_x [dict get $slots x]
+# the clock corridor, then host header and control under the south arm. A column's span is the
+# one that macros.tcl places it at, on the placement grid.
 set pair_width [dict get $slots pair_width]
 set corridor_x [dict get $slots corridor_x]
 set host_data [bus host_cpl_data]
-place_edge [lrange $host_data 0 255] south $slot_x [expr {$slot_x + $pair_width}]
-place_edge [lrange $host_data 256 511] south [expr {$corridor_x - $pair_width}] $corridor_x
+foreach column {0 1} {
+  set column_x [slot_column_x $slots $column]
+  place_edge [lrange $host_data [expr {256 * $column}] [expr {256 * $column + 255}]] south \
+    $column_x [expr {$column_x + $pair_width}]
+}
 place_edge [buses core_rst_n rate_sel clk_b clk_a clk_scan] south [expr {$corridor_x + 1.0}] [expr {$notch_x - 1.0}]
 place_edge [buses host_cpl_valid host_cpl_ready host_cpl_sop host_cpl_eop host_cpl_domain host_cpl_hdr] south \
   [expr {$notch_x + 2.0}] [expr {$side - 10.0}]
