@@ -4,9 +4,6 @@ load_design 5_route.odb 5_route.sdc
 source $::env(FLOW_DIR)/clock.tcl
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS)
-set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   set spef $::env(ECO_SPEF_$corner)
   if {![file exists $spef]} {
@@ -14,6 +11,13 @@ foreach corner {slow fast} {
   }
   read_spef -corner $corner $spef
 }
+# The constraints come after the parasitics: each port delay counts from the register that
+# is at the mean clock arrival when they are read. Read before the parasitics, they took a
+# register that the extracted wires make 23 ps later at the fast corner, so the sixth pass's
+# ECO read hold +4.5 ps where sign-off read -3.6 ps on fabric header inputs.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS)
+set_propagated_clock [all_clocks]
 
 # where every instance stands and what it is, to find what repair changed
 array set before {}
