@@ -142,6 +142,45 @@ repair_design -slew_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
+# Hold repair buffers a net and so drops that net's extracted wire; where the wire is most of
+# the path's delay it then sees no gain and leaves the endpoint (RSZ-0064), as on the sixth
+# pass's fabric header inputs, whose last net is a 17 fF wire. Each endpoint still under half
+# the margin gets delay cells in front of its pin, as many as its deficit to the full margin
+# needs at 10 ps a cell. One HB1xp67 there measured 21.5 ps at the fast corner, less 7.7 ps
+# of hold time that the flip-flop gains from the sharper slew at D. Setup must keep three
+# times that delay a cell, plus its margin, at the pin.
+set hold_cell HB1xp67_ASAP7_75t_R
+set hold_cell_ps 10.0
+set hold_floor [expr {$::env(ECO_HOLD_MARGIN) / 2.0}]
+set misses {}
+foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $hold_floor] {
+  set pin [get_property $path endpoint]
+  lappend misses [list [get_full_name $pin] [get_property $path slack] [get_property $pin slack_max] \
+    [$pin is_top_level_port]]
+}
+set dbu [$block getDbUnitsPerMicron]
+set hold_cells 0
+set hold_pins 0
+foreach miss $misses {
+  lassign $miss name slack setup is_port
+  set count [expr {int(ceil(($::env(ECO_HOLD_MARGIN) - $slack) / $hold_cell_ps))}]
+  if {$is_port || $setup < $count * 3 * $hold_cell_ps + $::env(ECO_SETUP_MARGIN)} {
+    puts [format "eco: hold at %s left at %.1f ps (setup slack %.1f ps)" $name $slack $setup]
+    continue
+  }
+  set pin [get_pins $name]
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -buffer_name eco_hold_delay_ \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  puts [format "eco: hold at %s %.1f ps, %d delay cells" $name $slack $count]
+  incr hold_cells $count
+  incr hold_pins
+}
+puts "eco: $hold_cells delay cells at $hold_pins endpoints that hold repair left under $hold_floor ps"
+
 # only new and resized cells move in legalization
 set locked {}
 foreach inst [$block getInsts] {
