@@ -576,3 +576,77 @@ Each class of the fourth pass's misses, with its cause, fix and figures:
   incremental global route and the layout is routed again from the kept
   guides. Fifth pass: before, setup +14.4 ps and hold +5.4 ps; 83 hold cells;
   after, setup +16.8 ps and hold +5.2 ps, 0 violations.
+
+Sixth full pass
+---------------
+
+The fifth pass met every sign-off check but one item of the pin plan, which
+``scripts/pin_order`` checks: ``host_cpl_data[256]`` lay 72 nm west of its
+macro pair's span. The pins of the east column took their range from the
+clock corridor's edge less a pair's width, while the macros are placed at the
+column's x on the 0.27 um placement grid, 0.12 um further east. Fix
+(``b14963c``): the pins take the column's x from the same procedure as the
+macros, and a pin that rounds to a track outside its range takes the next
+track inside. ``scripts/pin_order`` on that commit's floorplan: PASS.
+
+``make signoff`` with ``SIGNOFF_RECORD=1`` in a clean clone of ``b14963c``
+beside the locked limits, eight threads on cores 0 to 7, the first 50 minutes
+beside the release 1.0 run:
+
+- Synthesis as in the fifth pass: 8,806 um2 of cells, 1,313 um2 of scan
+  growth, 4,213 um2 of macros, 53.8% of the core L.
+- Clock tree: 214 clock gates, 1,890 copies; 38 scan enable nets with 2,104
+  SE pins under 326 buffers; 4,818 registers in 518 groups. After repair
+  setup +19.72 ps and hold +6.35 ps (3,638 hold cells).
+- Global route: no overflow (M2 47.4%, M3 48.0%); repair reached setup
+  +25.16 ps and hold +7.20 ps (973 hold cells, RSZ-0064 left some endpoints
+  under the 10 ps margin).
+- Detailed route: 37 minutes (4 h 34 min of CPU, 26.3 GB peak), 24,430
+  violations after iteration 0, 0 after iteration 6. Layout to GDS 4,697 s.
+
+First ECO stage: on the views' SPEF it read setup -8.1 ps at the slow corner
+and hold -3.2 ps at the fast corner, added 30 hold cells and 5 buffers, routed
+again from the guides (46 minutes, 0 violations) and read setup +11.4 ps and
+hold +4.5 ps. The sign-off run on its database was stopped once every check
+but ``faults`` and ``record`` had reported: all passed but ``slack``, which
+failed hold at FF in every mode on fabric header inputs::
+
+   fail hold/fast/FF: -0.003584 ns (at least 0), fab_cpl_hdr[82] to u_cpl_ingress.stage0_hdr[82]$_DFF_P_/D; 7 of 39491 endpoints miss, by 0.01269 ns in all
+   fail hold/reduced/FF: -0.003279 ns (at least 0), fab_cpl_hdr[82] to u_cpl_ingress.stage0_hdr[82]$_DFF_P_/D; 6 of 39491 endpoints miss, by 0.01079 ns in all
+   fail hold/shift/FF: -0.001388 ns (at least 0), fab_cpl_hdr[82] to u_cpl_ingress.stage0_hdr[82]$_DFF_P_/D; 3 of 59601 endpoints miss, by 0.00226 ns in all
+
+Cause, from OpenROAD sessions on the ECO database with the views' SPEF (not
+committed; the sign-off path report gave the path): each input delay counts
+from the register at the mean clock arrival when the constraints are read
+(``at_mean_arrival``). The ECO stage read the constraints before the
+parasitics, which picked a register clocked at 198.1 ps at the fast corner;
+with the parasitics read first the register is at 175.4 ps, as in sign-off.
+The same database then reads hold +4.45 ps in the ECO's order and -3.31 ps in
+the new one (-3.58 ps with the fast corner alone loaded). The capture register
+``u_cpl_ingress.stage0_hdr[82]`` is at 239.3 ps, behind a leaf buffer with
+67.9 ps of delay. Fix (``f86c738``): the ECO stage and its report read the
+constraints after the parasitics.
+
+Second ECO stage, with that fix: before repair, hold -4.9 ps at the fast
+corner; hold repair added 113 cells but left ``stage0_hdr[82]`` at -4.9 ps
+(RSZ-0064). A buffer on a net drops that net's extracted wire, so on a path
+whose last net is a long wire (17 fF, 15 ps) the repair sees no gain: one
+HB1xp67 in front of the pin read -4.56 ps in such a session, its own delay
+21.5 ps, the flip-flop's hold time 7.7 ps longer at the sharper slew, and the
+wire gone. The run was stopped in detailed route. Fix (``413294a``): each
+endpoint that hold repair leaves under half the margin gets delay cells in
+front of its pin, counted from the deficit at 10 ps a cell, where setup
+allows; the routed result is judged by the ECO's report and by sign-off.
+
+A weakness seen on the way: the ECO stage reads the views' SPEF, written
+from the final database, onto the routed database ahead of the final stage's
+renaming of nets that carry an instance's name, so the 329 output nets of the
+scan enable tree (``se_buffer_N``) get no parasitics in the ECO (STA-1650).
+Those nets are held constant in the sign-off modes but timed in the flow mode.
+
+Third ECO stage (``413294a``, the same layout): before repair setup -8.1 ps
+at the slow corner and hold -4.9 ps at the fast corner; hold repair added 113
+cells and left ``stage0_hdr[82]`` at -4.9 ps, which got two HB1xp67 cells
+(120 cells added, 4 resized, 250 nets touched, 65,599 wires torn up). Detailed
+route from the guides: 2,513 s, 0 violations. After the ECO (extracted):
+setup +9.5 ps at the slow corner, hold +3.6 ps at the fast corner.
