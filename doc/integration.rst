@@ -14,23 +14,26 @@ on macro models that have only a typical view, so it is an estimate.
 Release
 =======
 
-Release 1.0 is commit ``fb70be0``. Its layout is the ECO stage's routed
-database of the fifth full pass (``6_final.odb``, SHA-256
-``52419ffd8c23dc44389f8516610090cc8e849ef9123f5e5ad1ba17b0728012db``;
+Release 1.1 is commit ``50e33d0``. Its layout is the ECO stage's routed
+database of the sixth full pass (``6_final.odb``, SHA-256
+``665b7d2a053d9f5f0c2af01a18f695cd2fc9159f3b3ed6e6b6f35913f3c34fbd``;
 ``6_final.gds``, SHA-256
-``527ab051044e2535b93a6754296d74959bd32b836942c87d3b531ffa6c3f8c7c``), built
-by ``make signoff`` at commit ``94157db``; the commits after it change only
+``abe6a02c7f2078d896a24d862cc6d7d40f4c3aedc9ecc6abc84c7422ac5f53de``), built
+by ``make signoff`` at commit ``413294a``; the commits after it change only
 documents and run records, so ``make signoff`` at the release commit builds
 the same flow's layout and its views (section "Hand-off views"). The release
 run, ``signoff run --release`` on that database beside the locked limits, ended
-with SIGNOFF PASS and nothing open (run record "Release 1.0 run"). The views
+with SIGNOFF PASS and nothing open (run record "Release 1.1 run"). The views
 are not part of the repository.
 
-One item of the pin plan is not met in this release: ``host_cpl_data[256]``,
-the first pin of the east column's host data, lies at x = 59.868 um, 72 nm west
-of the span of the macro pair that holds its slice (59.94 to 84.66 um). It is
-on the south edge, on M5 and in bit order like its neighbours, so only its
-place against the macro column differs.
+Release 1.0 (commit ``fb70be0``, the fifth full pass, ``6_final.odb`` SHA-256
+``52419ffd8c23dc44389f8516610090cc8e849ef9123f5e5ad1ba17b0728012db``) passed
+the same release run (run record "Release 1.0 run") but missed one item of the
+pin plan: ``host_cpl_data[256]`` lay 72 nm west of the span of the macro pair
+that holds its slice. Release 1.1 meets the pin plan. Its ports, their order,
+edges and layers are those of release 1.0, and only the 256 host data pins
+under the east column of coalescing macros (``host_cpl_data[511:256]``) moved,
+east by 0.096 to 0.144 um.
 
 
 Pins
@@ -86,10 +89,10 @@ port.
 The chip clock tree must therefore deliver the partners' clocks aligned with
 the block's port registers. The block's insertion delay is part of the
 latency that the chip tree balances. Its target is 350 ps from the clock pins.
-In the fifth full pass (run record "First full pass", section "Fifth full
-pass") the latest register was clocked at 317.3 ps and the mean at 282.1 ps at
-the slow corner in fast mode (316.6 ps and 281.4 ps in reduced mode), with a
-register skew of 74.2 ps.
+In the sixth full pass (run record "First full pass", section "Sixth full
+pass") the latest register was clocked at 323.7 ps and the mean at 284.4 ps at
+the slow corner in fast mode (327.0 ps and 287.7 ps in reduced mode), with a
+register skew of 69.7 ps.
 
 .. include:: pin_order.rst
 
@@ -101,9 +104,9 @@ Sign-off checks the block in the modes ``fast``, ``reduced`` and ``shift`` at
 the slow (SS, 0.63 V, 100 C), typical and fast (FF, 0.77 V, 0 C) corners, with
 5% on-chip variation. Setup must be met at SS, and hold at SS and FF. The
 tables give the worst slack of each clock and of each group of ports in every
-mode and corner, from the sign-off run of the fifth full pass (run record
-"First full pass", section "Fifth full pass, sign-off"), which ended SIGNOFF
-PASS in every mode on the ECO stage's routed database. Paths that start or end at an SRAM macro are timed on
+mode and corner, from the sign-off run of the sixth full pass (run record
+"First full pass", section "Sixth full pass"), which ended SIGNOFF PASS in
+every mode on the ECO stage's routed database. Paths that start or end at an SRAM macro are timed on
 the macro's typical view with a 10% derate at every corner, so their slacks,
 and any table entry that such a path sets, are estimates.
 
@@ -385,8 +388,8 @@ the views before routing, and is not for hand-off.
 
 The views of the ECO stage's database are built by the same rules with
 ``BUILD=build/cormorant_trm_eco``, as ``make signoff`` does; they are the
-hand-off views, into ``build/cormorant_trm_eco/views``. In the fifth full pass
-they took 572 s.
+hand-off views, into ``build/cormorant_trm_eco/views``. In the sixth full pass
+they took 367 s.
 
 The abstract's size is the bounding box. Its obstructions cover the L on
 each layer that the block occupies, up to M9 and Pad, and leave the notch

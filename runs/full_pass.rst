@@ -650,3 +650,30 @@ cells and left ``stage0_hdr[82]`` at -4.9 ps, which got two HB1xp67 cells
 (120 cells added, 4 resized, 250 nets touched, 65,599 wires torn up). Detailed
 route from the guides: 2,513 s, 0 violations. After the ECO (extracted):
 setup +9.5 ps at the slow corner, hold +3.6 ps at the fast corner.
+
+Sixth full pass, sign-off
+-------------------------
+
+The same ``make signoff`` went on from the third ECO stage's database:
+views 367 s, sign-off run 2,300 s, then the own checks; 9 of 9 steps passed.
+
+SIGNOFF PASS: 29 checks passed, ``lock`` and ``faults`` among them; frozen,
+antenna, rebuilt and levels had nothing to judge; record was written
+(``--record``). The check table is ``runs/signoff_run_sixth.rst``.
+
+- Setup +9.5 ps at SS in fast mode (``u_cpl_rewrite.stage3_open_hit`` to
+  ``u_slot_ctl.slot_free[5]``), +333.8 ps in reduced mode and +381.5 ps in
+  shift mode. Hold at FF +3.6 ps in fast mode (``fab_cpl_data[483]`` to
+  ``u_cpl_ingress.stage0_data[483]``), +4.2 ps reduced, +5.1 ps shift; the
+  ECO's report read +9.5 ps and +3.6 ps, the same figures.
+- Clock-pin slew 43.1 ps at the typical corner; port skew 29.8 ps.
+- IR drop 1.65% on VDD and 1.63% on VSS; power 132.1 mW at the workload.
+- 0 drc markers (73 of 361 windows), 0 router violations, 555 mm of wire.
+- Own checks: ``scan_shift`` 17 chains, 18,006 flip-flops; ``reset_xcheck``;
+  ``clock_tree`` latest register 327.0 ps (reduced mode, slow corner), mean
+  284.4 ps and skew 69.7 ps at the slow corner in fast mode; ``cell_share``
+  64,416 cells, SLVT 5.4%, utilization of the L 59.8%; ``switchover`` at
+  ``413294a`` (``runs/switchover.rst``). All passed.
+- ``scripts/pin_order`` on the ECO database and the views' abstract: PASS,
+  1,772 signal pins on 6 edges; the 256 host data pins of the east column
+  lie 0.096 to 0.144 um east of their places in the fifth pass.

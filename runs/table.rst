@@ -179,3 +179,33 @@ macros and taps.
      - 0 router violations; 0 drc markers
      - 64,258
      - 11,689
+   * - sixth full pass, ``make signoff`` in a clean clone beside the locked limits, first ECO stage's database
+     - ``b14963c``
+     - sign-off run stopped after every check but faults and record had reported: slack failed
+     - +11.4 (flow's reading after the ECO; sign-off's not read)
+     - not read
+     - -3.6 (7 endpoints, fabric inputs)
+     - 0 on every layer (M2 47.4%, M3 48.0% of resources)
+     - 0 router violations; 0 drc markers
+     - not read
+     - not read
+   * - sixth full pass, ``make signoff`` in a clean clone beside the locked limits, third ECO stage's database
+     - ``413294a``
+     - sign-off run on the routed layout (extracted parasitics): SIGNOFF PASS
+     - +9.5
+     - 0
+     - +3.6
+     - 0 on every layer (M2 47.4%, M3 48.0% of resources)
+     - 0 router violations; 0 drc markers
+     - 64,416
+     - 11,710
+   * - release 1.1, ``signoff run --release`` in a clean clone beside the locked limits, on the sixth pass's ECO database
+     - ``50e33d0``
+     - release run: SIGNOFF PASS, nothing open
+     - +9.5
+     - 0
+     - +3.6
+     - not run (routed layout read)
+     - 0 router violations; 0 drc markers
+     - 64,416
+     - 11,710

@@ -8,25 +8,28 @@ completions in coalescing slots, and go to host transmit, in request order for t
 The block serves eight host domains over 512 shared contexts (`CONTEXTS`, which the design also accepts at 1,024) and is one flat level, `cormorant_trm`,
 in SystemVerilog, taken to layout in ASAP7 at 1.0 GHz.
 
-**Status.** Release 1.0 is commit `fb70be0`: `signoff run --release` in a clean clone of that commit,
-beside the locked limits, on the fifth full pass's ECO database ended with **SIGNOFF PASS** under the
-release bars, 30 checks passed, `lock`, `faults` and `record` among them (every recorded figure within
-2% of `runs/signoff.csv`; each was equal), and none open (`runs/release_run.rst`). That layout was built and signed off by
-`make signoff` in a clean clone of commit `94157db`, beside the locked limits and with an empty HOME
-(the fifth full pass, run record "Fifth full pass" in `runs/full_pass.rst`): **SIGNOFF PASS** in the
-modes `fast`, `reduced` and `shift` on one routed layout, 29 checks passed and record written
-(`runs/signoff_run.rst`), and every own check passed on it (scan shift, four-state reset, clock tree,
-cell share, switchover; 9 of 9 steps, layout and ECO included). The commits from `94157db` to
-`fb70be0` change only documents and run records, so the flow at the release commit builds that
-layout and its views. The release run read every figure and check item of the sign-off run again
-unchanged. The RTL changed once after its freeze (`d455d52`): the context table's
-insert buffer grew from three entries to five, so that one domain is granted in every cycle
-(specification, section "Context table"). Every figure below is from the fifth pass unless its row
-names another run. The block is one flat level, so flat timing across a hierarchy does not apply.
+**Status.** Release 1.1 is commit `50e33d0`: `signoff run --release` in a clean clone of that
+commit, beside the locked limits, on the sixth full pass's ECO database ended with **SIGNOFF PASS**
+under the release bars, 30 checks passed, `lock`, `faults` and `record` among them (every recorded
+figure within 2% of `runs/signoff.csv`; each was equal), and none open (`runs/release_run.rst`). That layout was built
+and signed off by `make signoff` with `SIGNOFF_RECORD=1` in a clean clone of commit `413294a`, beside
+the locked limits (the sixth full pass, run record "Sixth full pass" in `runs/full_pass.rst`):
+**SIGNOFF PASS** in the modes `fast`, `reduced` and `shift` on one routed layout, 29 checks passed and
+record written (`runs/signoff_run_sixth.rst`), and every own check passed on it (scan shift,
+four-state reset, clock tree, cell share, switchover; 9 of 9 steps, layout and ECO included). The
+commits from `413294a` to `50e33d0` change only documents and run records. Release 1.1 differs from
+release 1.0 (`fb70be0`, the fifth pass, `runs/signoff_run.rst`) by three flow fixes: the host data
+pins of the east macro column lie under their pair, which meets the pin plan that release 1.0 missed
+by 72 nm at one pin; the ECO stage reads the constraints after the extracted parasitics, as sign-off
+does; and the ECO stage puts delay cells where hold repair leaves an endpoint. The RTL changed once
+after its freeze (`d455d52`): the context table's insert buffer grew from three entries to five, so
+that one domain is granted in every cycle (specification, section "Context table"). Every figure
+below is from the sixth pass unless its row names another run. The block is one flat level, so flat
+timing across a hierarchy does not apply.
 
 ![routed layout](runs/layout_readme.png)
 
-The picture is the routed layout of the fifth pass, drawn by `scripts/layout_picture.py` in its
+The picture is the routed layout of the sixth pass, drawn by `scripts/layout_picture.py` in its
 readme mode from the ECO stage's DEF: the standard-cell area in grey with the signal routing on M2
 to M4, the macros coloured by unit (context banks along the north edge of the west arm, the eight
 coalescing macros in the southwest and the two queue macros in the south arm), the notch at the
@@ -42,19 +45,19 @@ core L is 26,650 um2.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, fast mode | 1.0 ns at SS | setup +16.8 ps at SS; hold +4.0 ps at FF | fifth full pass, sign-off run |
-| clock, reduced and shift modes | 1.6 ns and 10 ns | setup +305.7 ps and +381.3 ps at SS; hold +4.7 ps and +5.2 ps at FF | same |
+| clock, fast mode | 1.0 ns at SS | setup +9.5 ps at SS; hold +3.6 ps at FF | sixth full pass, sign-off run |
+| clock, reduced and shift modes | 1.6 ns and 10 ns | setup +333.8 ps and +381.5 ps at SS; hold +4.2 ps and +5.1 ps at FF | same |
 | unordered completion rate | at least 99% of one beat a cycle | 100% (`cpl_rate_pct`) | same, bench run `test=workload` |
 | header latency, no reorder or merge | at most 8 cycles | 8 (`cpl_latency_cycles`) | same, run `test=latency+backtoback` |
 | ordered throughput | reported on its own | 69.4% of the beats a cycle in that run | same, run `test=ordered` |
 | back-to-back grants of one domain | every cycle | 200 grants in 200 cycles beside two domains at their quota, at the committed seed and at seeds 3, 9 and 11 (bench runs); seeds 1 to 30 all 200 | same; the seed sweep in the specification, "Context table" |
-| cells | about 50,000 as placed | 64,258 placed on the routed layout (18,034 flip-flops), 50,551 logic cells as the `size` check counts them, 54,511 from synthesis | same |
+| cells | about 50,000 as placed | 64,416 placed on the routed layout (18,034 flip-flops), 50,551 logic cells as the `size` check counts them, 54,511 from synthesis | same |
 | SRAMs | 14 planned | 12 (two context banks go at 512 contexts) | `runs/contexts.rst` |
-| utilization of the L | 53% at the start | 53.8% at synthesis, 54.7% at placement, 59.7% on the routed layout (11,689 um2 of cells, 4,213 um2 of macros) | same, `scripts/cell_share` |
-| SLVT share | at most 32% of cells | 5.4% (3,494 of 64,258) | same |
-| skew and insertion delay | 80 ps, 350 ps at every corner | latest register 317.3 ps (fast mode) and 316.6 ps (reduced) at the slow corner, mean 282.1 ps; skew 74.2 ps at the slow corner, 64.6 ps typical, 61.0 ps fast | same, `scripts/clock_tree` |
-| clock-pin slew | 60 ps at the typical corner | 58.9 ps | same, sign-off `clocks` |
-| port skew | 50 ps (fast), 80 ps (reduced) | 30.9 ps and 30.9 ps | same |
+| utilization of the L | 53% at the start | 53.8% at synthesis, 54.7% at placement, 59.8% on the routed layout (11,710 um2 of cells, 4,213 um2 of macros) | same, `scripts/cell_share` |
+| SLVT share | at most 32% of cells | 5.4% (3,500 of 64,416) | same |
+| skew and insertion delay | 80 ps, 350 ps at every corner | latest register 323.7 ps (fast mode) and 327.0 ps (reduced) at the slow corner, mean 284.4 ps; skew 69.7 ps at the slow corner, 59.3 ps typical, 58.3 ps fast | same, `scripts/clock_tree` |
+| clock-pin slew | 60 ps at the typical corner | 43.1 ps | same, sign-off `clocks` |
+| port skew | 50 ps (fast), 80 ps (reduced) | 29.8 ps and 29.8 ps | same |
 | scan | 16 core chains, chain 16 on `clk_ring` | 17 chains, 18,006 flip-flops shifted through the final netlist; pass | same, `scripts/scan_shift` |
 | equivalence, structure, crossings, size, LVS | pass | pass on the routed layout; LVS traces metal and vias to the cells' pins, since the kit has no LVS deck | same, sign-off run |
 | netlist against the RTL (`rtl`), gate-level simulation | pass | pass, 7 of 7 and 24 of 24 items | same |
@@ -62,14 +65,14 @@ core L is 26,650 um2.
 | RTL coverage | 90% lines and branches | 99.8% of lines, 99.6% of branches | same, and in CI |
 | four-state reset | no unknown control output | none in fast and reduced mode; pass | same, `scripts/reset_xcheck` |
 | uncertainty, port budgets, derates, exceptions | specification's | `sdc`, `constrained` and `exceptions` pass in all three modes | same, sign-off run |
-| 100 switchovers, 500 ps minimum pulse | none under 500 ps, completions intact | pass: 100 switchovers (50 each way), shortest pulse 500.0 ps at the rate mux output and the core clock with ideal cells, no completion lost (`runs/switchover.rst`, commit `94157db`) | same, `scripts/switchover` |
+| 100 switchovers, 500 ps minimum pulse | none under 500 ps, completions intact | pass: 100 switchovers (50 each way), shortest pulse 500.0 ps at the rate mux output and the core clock with ideal cells, no completion lost (`runs/switchover.rst`, commit `413294a`) | same, `scripts/switchover` |
 | own checks fail on a planted fault | each | `faults` passes: a bypassed scan flip-flop, a late register, a glitching mux and an SLVT swap each fail their check | same, sign-off run |
-| power at the workload | reported | 131.9 mW, of which macros 102.0 mW and clock 12.6 mW | same, sign-off `power` |
-| static IR drop | 3% per rail | 1.75% on VDD, 1.63% on VSS | same, sign-off `ir` |
+| power at the workload | reported | 132.1 mW at the typical corner | same, sign-off `power` |
+| static IR drop | 3% per rail | 1.65% on VDD, 1.63% on VSS | same, sign-off `ir` |
 | design rules | none | 0 markers; 0 router violations | same, sign-off `drc` and `routing` |
-| signals on M1 to M7 | M7 top | routed on M2 to M7, no overflow, 562 mm of wire (M7 14.2 mm) | same |
+| signals on M1 to M7 | M7 top | routed on M2 to M7, no overflow, 555 mm of wire (M7 12.7 mm) | same |
 | sign-off in every mode on one layout | SIGNOFF PASS | SIGNOFF PASS | same |
-| release | `signoff run --release` passes | SIGNOFF PASS, 30 checks, nothing open | release 1.0 run at `fb70be0`, `runs/release_run.rst` |
+| release | `signoff run --release` passes | SIGNOFF PASS, 30 checks, nothing open | release 1.1 run at `50e33d0`, `runs/release_run.rst`; release 1.0 at `fb70be0` (fifth pass) likewise, `runs/release_run_1_0.rst` |
 
 The timing of every clock and port group in each mode and corner is in the integration notes
 (`doc/timing.rst`, generated by `scripts/timing_tables` from that run), with the three worst paths of
@@ -84,21 +87,30 @@ on its net; IR drop (M8 straps in every gap between the M6 pairs); no M6.W.2 or 
 marker; no router violation at the notch (its west edge is on a routing track); the clock tree with
 every register one cell below the leaves, the muxes and trunk in the clock corridor; the back-to-back
 grant margin; and a timing ECO stage (`make eco`) inside `make signoff` that routes again from the
-kept guides. In this pass the ECO read setup +14.4 ps and hold +5.4 ps on the layout's extracted
-parasitics, added 83 hold cells, and after routing (7 iterations, 0 violations, 58 minutes) read
-setup +16.8 ps and hold +5.2 ps.
+kept guides.
+
+Closed by the sixth pass: the pin plan (`scripts/pin_order` passes; in release 1.0
+`host_cpl_data[256]` lay 72 nm west of its macro pair's span); the ECO stage's port timing, which
+now equals sign-off's because the constraints are read after the extracted parasitics (read before
+them, the first ECO of this pass took a register 23 ps late as the port reference and read hold
++4.5 ps where sign-off read -3.6 ps on seven fabric inputs); and hold on wire-dominated paths, where
+hold repair gains nothing (RSZ-0064) and the ECO now puts delay cells. In this pass the third ECO
+read setup -8.1 ps and hold -4.9 ps on the layout's extracted parasitics, added 120 cells (two of
+them delay cells), and after routing (0 violations, 42 minutes) read setup +9.5 ps and hold +3.6 ps.
+The clock-pin slew came out at 43.1 ps (58.9 ps in the fifth pass) and the skew at 69.7 ps (74.2 ps).
 
 Open:
 
-- The clock-pin slew at the typical corner is 58.9 ps against 60 ps, a margin of 1.1 ps, and the
-  register skew at the slow corner 74.2 ps against 80 ps: both pass with little margin.
-- The planned cell count is exceeded: 64,258 cells placed on the routed layout, 29% above about
+- Setup in fast mode passes by 9.5 ps and hold at FF by 3.6 ps; the fifth pass had 16.8 ps and
+  4.0 ps.
+- The planned cell count is exceeded: 64,416 cells placed on the routed layout, 29% above about
   50,000 (the `size` check counts 50,551 logic cells), and 12 SRAMs are built against 14 planned,
   since 512 contexts take two context banks.
-- The ECO stage's detailed route rebuilds every wire from the kept guides, which took 58 minutes of
+- The ECO stage's detailed route rebuilds every wire from the kept guides, which took 42 minutes of
   the pass; tearing up only the touched nets stopped with DRT-1231 on earlier passes.
-- `scripts/pin_order` fails one pin-plan check: `host_cpl_data[256]` lies at x = 59.868 um, 72 nm west
-  of its macro pair's span (59.94 to 84.66 um); the other 511 host data pins lie under their pairs.
+- The ECO stage reads the views' SPEF, written after the final stage renamed the scan enable tree's
+  329 output nets, onto the routed database that still has the old names, so those nets have no
+  parasitics in the ECO (STA-1650); sign-off holds them constant in every mode.
 - Mutant survivors 4, 27 and 91 change no port in any cycle, and 29 only moves ordered slow-path
   releases between domains, which the interface leaves free; no test kills them, and the
   specification's test plan gives the argument for each (section "Mutants without a port
