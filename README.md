@@ -132,7 +132,7 @@ Open:
 | `make early` | `signoff run --early` on the placed database |
 | `make model` | the two Murphi models (needs the Debian package `rumur`; not run in CI) |
 | `make signoff` | the flow to GDS, the timing ECO, the views, the full sign-off run and the own checks on the ECO's database (`scripts/signoff_all`); with `SIGNOFF_RECORD=1` the run writes `runs/signoff.csv` |
-| `make eco` | timing ECO on the routed database into `build/cormorant_trm_eco/`, from the SPEF of the layout's views (built first where missing), with the worst slacks before and after, the cells added and resized, the wires torn up, the router's iterations and violations and the run times |
+| `make eco` | timing ECO on the routed database into `build/cormorant_trm_eco/`, from the SPEF of the layout's views (built first where missing) with the constraints read after it, with the worst slacks before and after, the cells added and resized, delay cells at endpoints that hold repair leaves under half its margin, the wires torn up, the router's iterations and violations and the run times |
 | `scripts/signoff_summary REPORT --run TEXT` | a check table for `runs/` from a sign-off run's `report.json` |
 | `scripts/timing_tables [RUN] [--rst FILE] [--excerpts FOLDER]` | worst setup and hold slack of each clock and port group in every mode and corner from a sign-off run (`build/signoff/full`) for the integration notes (`doc/timing.rst`), and the three worst setup and hold paths of each mode as `runs/timing_MODE.txt`; fails on a missing report, section or unreadable line |
 | `klayout -zz -r scripts/layout_picture.py -rd def=DEF -rd png=PNG [-rd mode=readme]` | a picture of a placed or routed DEF; the readme mode draws the 800-pixel picture above (cells, macros by unit, notch, pins by interface, edge names) |
