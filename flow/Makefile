@@ -94,7 +94,6 @@ METAL_START ?= build/$(DESIGN)_eco/6_final.odb
 METAL_BUILD ?= build/$(DESIGN)_metal
 METAL_RELEASE ?= eco/release.sha256
 METAL_ROUTE_END_ITERATION ?= 10
-METAL_ROUTE_ROUNDS ?= 4
 metal:
 	@test -n "$(METAL_CHANGE)" || { echo "metal: METAL_CHANGE names no change list"; exit 1; }
 	test -f $(METAL_START) || { $(MAKE) -f flow/Makefile final && $(MAKE) -f flow/Makefile eco; }
@@ -106,21 +105,31 @@ metal:
 	cp $(dir $(METAL_START))clock_period.txt $(METAL_BUILD)/
 	$(MAKE) -f flow/Makefile BUILD=$(METAL_BUILD) metal-stage METAL_CHANGE=$(abspath $(METAL_CHANGE))
 
+METAL_PY = taskset -c $(FLOW_CPUS) openroad -python -exit -no_splash -threads $(FLOW_THREADS)
 metal-stage:
 	@started=$$(date +%s); \
-	for round in $$(seq 1 $(METAL_ROUTE_ROUNDS)); do \
-	  if $(ORFS) run RUN_SCRIPT=flow/eco_metal.tcl RUN_LOG_NAME_STEM=7_metal_$$round METAL_CHANGE=$(METAL_CHANGE) \
-	      METAL_EXTRA_NETS=$(abspath $(BUILD))/extra_nets.txt METAL_ROUTE_END_ITERATION=$(METAL_ROUTE_END_ITERATION); then \
-	    break; \
-	  fi; \
-	  grep -q "^metal: retry" $(BUILD)/logs/7_metal_$$round.log || exit 1; \
-	  if [ $$round -eq $(METAL_ROUTE_ROUNDS) ]; then echo "metal: DRT-1231 in each of $$round rounds"; exit 1; fi; \
-	done; \
+	$(ORFS) run RUN_SCRIPT=flow/eco_metal.tcl RUN_LOG_NAME_STEM=7_1_metal_change METAL_CHANGE=$(METAL_CHANGE) && \
+	$(ORFS) run RUN_SCRIPT=flow/eco_metal_slack.tcl RUN_LOG_NAME_STEM=7_0_metal_before \
+	  METAL_SLACK_DB=6_start.odb METAL_SLACK_STAGE="before the change" && \
+	METAL_LEFS=$(BUILD)/objects/metal_lefs.txt METAL_DEF=$(BUILD)/objects/7_1_metal_change.def \
+	  METAL_NETS=$(BUILD)/reports/metal_nets.txt METAL_OUT=$(BUILD)/objects/7_2_metal_scratch.odb \
+	  METAL_DRC=$(BUILD)/reports/metal_drc.rpt METAL_ROUTE_END_ITERATION=$(METAL_ROUTE_END_ITERATION) \
+	  $(METAL_PY) flow/eco_metal_route.py > $(BUILD)/logs/7_2_metal_route.log 2>&1 || \
+	  { tail -30 $(BUILD)/logs/7_2_metal_route.log; exit 1; }; \
+	METAL_CHANGED=$(BUILD)/7_1_metal_change.odb METAL_SCRATCH=$(BUILD)/objects/7_2_metal_scratch.odb \
+	  METAL_NETS=$(BUILD)/reports/metal_nets.txt METAL_OUT=$(BUILD)/7_3_metal_spliced.odb \
+	  $(METAL_PY) flow/eco_metal_splice.py > $(BUILD)/logs/7_3_metal_splice.log 2>&1 || \
+	  { tail -30 $(BUILD)/logs/7_3_metal_splice.log; exit 1; }; \
+	$(ORFS) run RUN_SCRIPT=flow/eco_metal_finish.tcl RUN_LOG_NAME_STEM=7_4_metal_finish && \
+	$(ORFS) run RUN_SCRIPT=flow/eco_metal_slack.tcl RUN_LOG_NAME_STEM=7_5_metal_after \
+	  METAL_SLACK_DB=6_1_fill.odb METAL_SLACK_STAGE="after the change" && \
 	cp $(BUILD)/6_1_fill.sdc $(BUILD)/6_final.sdc && \
 	$(ORFS) do-6_report do-gds && \
-	grep -h "^metal:" $(BUILD)/logs/7_metal_*.log && \
+	grep -h "^metal:" $(BUILD)/logs/7_1_metal_change.log $(BUILD)/logs/7_0_metal_before.log \
+	  $(BUILD)/logs/7_2_metal_route.log $(BUILD)/logs/7_3_metal_splice.log \
+	  $(BUILD)/logs/7_4_metal_finish.log $(BUILD)/logs/7_5_metal_after.log && \
 	python3 scripts/route_diff $(BUILD)/reports/metal_before.def $(BUILD)/reports/metal_after.def \
-	  --nets $(BUILD)/reports/metal_rerouted.txt && \
+	  --nets $(BUILD)/reports/metal_nets.txt && \
 	echo "metal: $$(( $$(date +%s) - started )) s from the start database to GDS"
 
 include flow/views.mk
