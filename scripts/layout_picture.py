@@ -1,5 +1,6 @@
 # picture of a placed or routed DEF for runs/, drawn by KLayout from the platform's LEFs
 # usage: klayout -zz -r scripts/layout_picture.py -rd def=DEF -rd png=PNG [-rd mode=readme] [-rd size=PIXELS]
+#        [-rd window=X0,Y0,X1,Y1] (full mode: only that box, in um)
 import glob
 import os
 import re
@@ -15,6 +16,7 @@ def_path = globals()["def"]
 png_path = globals()["png"]
 mode = globals().get("mode", "full")
 size = int(globals().get("size", 900 if mode == "full" else 800))
+window = globals().get("window")
 
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs
@@ -26,7 +28,11 @@ def full_picture():
     view.load_layout(def_path, options, True)
     view.max_hier()
     view.set_config("background-color", "#ffffff")
-    view.zoom_fit()
+    if window:
+        x0, y0, x1, y1 = (float(value) for value in window.split(","))
+        view.zoom_box(pya.DBox(x0, y0, x1, y1))
+    else:
+        view.zoom_fit()
     view.save_image(png_path, size, size)
 
 
