@@ -386,26 +386,63 @@ The target starts from the release's database (``METAL_START``, by default
 ``build/cormorant_trm_eco/6_final.odb``, which ``make`` rebuilds from the
 committed files when it is missing) and compares its SHA-256 and that of its
 GDS with the release record ``eco/release.sha256``. It adds, moves, resizes
-and removes no cell and keeps the fill. Only the wires of the touched nets
-are destroyed. Every other net keeps its wires and its guides, and the
-touched nets get guides that cover their pins, so the detailed router routes
-them and leaves the rest. Where the router stops on a pin with no access point
-(DRT-1231), that pin's net is torn up as well and the stage runs again, up to
-``METAL_ROUTE_ROUNDS`` (4) times. The result goes to
-``build/cormorant_trm_metal/`` (database, GDS and final report), and the log
-gives the slacks before and after at both corners and at the changed
-registers' pins, the nets routed again, the router's violations, the layers
-whose shapes changed (``scripts/route_diff`` on the DEF before and after) and
-the run time. ``signoff/cormorant_trm_metal.toml`` signs such a change off
-with ``[frozen]`` against the release's database.
+and removes no cell and keeps the fill. It runs in five steps, each with its
+log in ``build/cormorant_trm_metal/logs``:
 
-The stage has not yet made a change. In its rehearsal on release 1.2 the
-detailed router counted about a million violations on unchanged wires in its
-first iteration, with the fill in or out and with or without a global route;
-four runs were stopped there and a fifth crashed after it (run record
-"Metal-only rehearsal on release 1.2").
-Until that is resolved, a metal-only fix on this layout needs another way to
-route the changed nets while holding the rest.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - What it does
+   * - ``7_1_metal_change`` (``flow/eco_metal.tcl``)
+     - makes the connections, destroys the wires of the touched nets (every
+       net that a pin left or joined) and writes the changed database and its
+       DEF; the spares' ``dont_touch`` is lifted for the edit and put back
+   * - ``7_0_metal_before`` (``flow/eco_metal_slack.tcl``)
+     - slacks of the start database, in a session that writes nothing
+   * - ``7_2_metal_route`` (``flow/eco_metal_route.py``)
+     - a scratch session read from the DEF: every other net becomes special
+       wiring with its exact shapes (segments and patches as rectangles, vias
+       as vias), so the detailed router holds it as fixed and can neither read
+       it as its own routing nor move it; the touched nets get guides over
+       their pins, 1 um wider, on M1 to M4, and are routed on M2 to M4; any
+       violation left fails the step
+   * - ``7_3_metal_splice`` (``flow/eco_metal_splice.py``)
+     - copies the touched nets' wires into the changed database and fails
+       unless each copy has the scratch wire's opcodes and shapes (layers and
+       vias by name)
+   * - ``7_4_metal_finish``, ``7_5_metal_after``
+     - fails if a cell was added, moved or resized (fill included) or a net of
+       two or more pins has no wire; writes the stage's database, then the
+       final report and the GDS; slacks after the change
+
+The slacks are read in sessions of their own because extraction rewrites
+every wire of the database in memory: it orders each wire into a tree, with
+zero-length points, and drops the router's patches (122,645 in release 1.2).
+A detailed route in such a session reads broken wiring everywhere, which is
+what stopped the stage's first form (run record "Metal-only rehearsal on
+release 1.2"). The log gives the slacks before and after at both corners and
+at the changed registers' pins, the router's violations, the nets routed
+again and the layers whose shapes changed (``scripts/route_diff`` on the DEF
+before and after), and the run time. A touched net is torn up whole, so a
+change can remove wiring on a layer above M4 where such a net had a run
+there. ``signoff/cormorant_trm_metal.toml`` signs such a change off with
+``[frozen]`` against the release's database: placement, base layers (the
+same cells in the same places, fill too), pins, pin order, outline, clock
+tree and logic kept, and M6 to M9 and V5 to V9 unchanged.
+
+The rehearsal on release 1.2 (run record "Metal-only rehearsal on release
+1.2") put the spare buffer of group 88 in front of the scan input of
+``u_cpl_rewrite.stage3_data[461]``: three nets routed again out of 66,182,
+no violation, 19.4 minutes from the start database to the GDS against the
+timing ECO's 43 minutes of detailed routing alone, and the hold slack at that
+pin from +4.1 to +17.8 ps at FF.
+Its sign-off run with ``signoff/cormorant_trm_metal.toml`` ended with SIGNOFF
+PASS, ``frozen`` 16 of 16 (no cell added, removed, resized or moved, M6 to M9
+and V5 to V9 unchanged), hold +6.5 ps at FF (``runs/signoff_run_metal.rst``).
+A change that uses a spare leaves ``scripts/spare_check`` failing on that
+group, since the check has no list of used spares.
 
 
 Hand-off views

@@ -112,3 +112,40 @@ The first version of the fault script stopped with ODB-0372, because the
 group's tie net is held (dont_touch) and a cell on a held net cannot be
 removed; it now lifts the hold first.
 
+
+
+Metal-only stage
+----------------
+
+The checks inside the metal-only stage (integration notes, "Metal-only
+changes") were each run once on a bad input, by hand, at ``1453d04``, beside
+the rehearsal's build folder (run record "Metal-only rehearsal on release
+1.2"). Each ended with exit status 1 or 2 and the message below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Check
+     - Bad input
+     - Result
+   * - route step: no violation left
+     - the rehearsal's DEF, with the router stopped after its first
+       iteration (``METAL_ROUTE_END_ITERATION=0``, 4 threads)
+     - fail, ``metal: route: 5 violations left`` (the full run: 5, 1 and
+       0 violations after iterations 0, 1 and 2)
+   * - splice step: touched nets unrouted and pins as in the scratch session
+     - the start database (``6_start.odb``) in place of the changed one
+     - fail, ``metal: splice: net _04309_ already has a wire in the changed
+       database``
+   * - finish step: no cell added, moved or resized
+     - the list of cells with ``_49558_`` moved by 1 nm (x 73494 to 73495)
+     - fail, ``metal: 1 cells added, moved or resized (155392 against
+       155392)``
+   * - ``scripts/def_wire_scan``
+     - a file with no NETS section (``/etc/hostname``)
+     - fail, ``def_wire_scan: FAIL, no whole NETS section``
+
+The splice step's comparison of each copied wire with its source (opcodes,
+and shapes with layers and vias by name) was not seen to fail: no bad input
+that reaches it was built.

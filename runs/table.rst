@@ -231,12 +231,22 @@ macros and taps.
      - 11,893
    * - metal-only rehearsal on release 1.2 (spare buffer in front of ``u_cpl_rewrite.stage3_data[461]/SI``), five runs
      - ``4000815`` to ``63d28bb``
-     - stopped in or crashed after the detailed router's first iteration (about a million violations counted on unchanged wires)
+     - stopped in or crashed after the detailed router's first iteration (about a million violations counted on unchanged wires; the wires had been rewritten by an extraction in the session)
      - +32.4 before the change
      - not read
      - +4.1 before the change
      - not run
      - not read
+     - 65,866
+     - 11,893
+   * - metal-only rehearsal on release 1.2, second form: scratch route with every other net held as special wiring; then ``signoff run signoff/cormorant_trm_metal.toml --record``
+     - ``1453d04`` (stage), ``3ad7efc`` (sign-off run)
+     - sign-off run on the changed layout: SIGNOFF PASS, ``frozen`` 16 of 16, 3 nets routed again
+     - +32.4
+     - 0
+     - +6.5
+     - not run (no global route)
+     - 0 router violations; 0 drc markers
      - 65,866
      - 11,893
    * - release 1.2, ``signoff run --release`` in a clean clone beside the locked limits, on the seventh pass's ECO database

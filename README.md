@@ -8,8 +8,8 @@ completions in coalescing slots, and go to host transmit, in request order for t
 The block serves eight host domains over 512 shared contexts (`CONTEXTS`, which the design also accepts at 1,024) and is one flat level, `cormorant_trm`,
 in SystemVerilog, taken to layout in ASAP7 at 1.0 GHz.
 
-**Status.** Release 1.2 adds spare cells for metal-only fixes, and a metal-only ECO stage whose
-rehearsal has not been completed, to the signed-off design; its function, RTL, testbench, constraints and locked limits are those of release
+**Status.** Release 1.2 adds spare cells for metal-only fixes, and a metal-only ECO stage, to the
+signed-off design; its function, RTL, testbench, constraints and locked limits are those of release
 1.1. Its layout was built and signed off by `make signoff` with `SIGNOFF_RECORD=1` in a clean clone
 of commit `d15d901`, beside the locked limits (the seventh full pass, run record "Seventh full pass:
 spare cells" in `runs/full_pass.rst`): **SIGNOFF PASS** in the modes `fast`, `reduced` and `shift` on one routed
@@ -47,16 +47,21 @@ open, and every figure equal to the seventh pass's sign-off run but the run time
 simulation (`runs/release_run.rst`; release 1.1's table is `runs/release_run_1_1.rst`). The commits
 from `d15d901` to `cce35e8` change no file that the layout reads.
 
-The metal-only rehearsal (`make -f flow/Makefile metal` with `eco/hold_stage3_data_461.txt`, runs
-at commits `154a7e2` and `63d28bb`) did not finish. The stage started from the release's database
-(its SHA-256 equal to the release record), made the change (the spare buffer of group 88 in front of
-the scan input of `u_cpl_rewrite.stage3_data[461]`, three nets touched, no cell added or moved) and
-read setup +32.4 ps and hold +4.1 ps before it, but in each of its runs the detailed router counted
-about a million violations on unchanged wires in its first iteration, with the fill in or out and
-with or without a global route in the session; four runs were stopped there, and a fifth, let
-through that iteration, crashed after reporting broken connectivity on 2,664 nets (run record
-"Metal-only rehearsal on release 1.2"). So the rehearsal has no sign-off run and `frozen` was not
-run; the release itself is as signed off.
+The metal-only rehearsal on release 1.2 (`make -f flow/Makefile metal` with
+`eco/hold_stage3_data_461.txt`, at `1453d04`, run record "Metal-only rehearsal on release 1.2")
+put the spare buffer of group 88 in front of the scan input of `u_cpl_rewrite.stage3_data[461]`,
+the worst hold endpoint at FF. From the release's database (SHA-256 equal to the release record) to
+the GDS it took 19.4 minutes, routed 3 of 66,182 nets again with no violation, moved no cell, and
+lifted the hold slack at that pin from +4.1 to +17.8 ps at FF (the block's worst hold at FF from
++4.1 to +6.4 ps). `signoff run signoff/cormorant_trm_metal.toml --record` on the change's
+database, beside the locked limits, ended with **SIGNOFF PASS**: 30 checks passed, `frozen` 16 of 16
+(placement, base layers with the fill, pins, pin order, outline, clock tree and logic kept; M6 to M9
+and V5 to V9 unchanged; 0 cells added, removed, resized or moved, 3 nets routed again), setup
++32.4 ps at SS and hold +6.5 ps at FF in fast mode (`runs/signoff_run_metal.rst`). On the change's
+layout scan shift (17 chains, 18,006 flip-flops), the clock tree and the cell share pass, and
+`scripts/spare_check` fails on group 88 alone, whose buffer the change uses. The stage's first form, which read the slacks in the
+routing session, never got through the router's first iteration: the extraction for those slacks
+had rewritten every wire in memory (zero-length points, the router's 122,645 patches gone).
 
 ## Targets and results
 
@@ -91,7 +96,7 @@ run; the release itself is as signed off.
 | signals on M1 to M7 | M7 top | routed on M2 to M7, no overflow, 560 mm of wire (M7 12.2 mm) | same |
 | sign-off in every mode on one layout | SIGNOFF PASS | SIGNOFF PASS | same |
 | release | `signoff run --release` passes | SIGNOFF PASS, 30 checks, nothing open, every figure equal to the seventh pass's sign-off run | release 1.2 run at `cce35e8`, `runs/release_run.rst`; release 1.1 at `50e33d0` (`runs/release_run_1_1.rst`) and 1.0 at `fb70be0` (`runs/release_run_1_0.rst`) likewise |
-| metal-only change | SIGNOFF PASS with `frozen` | not reached: in every run of the rehearsal the detailed router counted about a million violations on unchanged wires in its first iteration; four runs were stopped and the fifth crashed; no database of the change exists | rehearsal at `154a7e2` and `63d28bb`, run record "Metal-only rehearsal on release 1.2" |
+| metal-only change | SIGNOFF PASS with `frozen` | SIGNOFF PASS, 30 checks, `frozen` 16 of 16 (no cell added, removed, resized or moved; M6 to M9 and V5 to V9 unchanged); 3 nets routed again with no violation; hold +6.5 ps at FF; 19.4 minutes from the release database to the GDS | rehearsal at `1453d04`, run record "Metal-only rehearsal on release 1.2" |
 
 The timing of every clock and port group in each mode and corner is in the integration notes
 (`doc/timing.rst`, generated by `scripts/timing_tables` from that run), with the three worst paths of
@@ -133,6 +138,11 @@ Closed by release 1.2:
   scan enable tree and 239 tie cells), with 5,762 taps besides.
 - The timing ECO's parasitics: the scan enable tree names its nets apart from its buffers, so the
   final stage renames no net (329 before) and the ECO's log has no STA-1650 line.
+- Metal-only changes: `make -f flow/Makefile metal` makes a change list's connections on the
+  release's database and routes only the touched nets, in a scratch session where every other net
+  is fixed special wiring, then copies their wires back with a check of each copy (integration
+  notes, "Metal-only changes"). Its rehearsal (above) routed 3 nets in 11.4 minutes where the timing
+  ECO routes every net in 42.9, and its layout is signed off (SIGNOFF PASS with `frozen`).
 - Timing: setup +32.4 ps at SS in fast mode (release 1.1: +9.5 ps) and hold +4.1 ps at FF (+3.6
   ps). The layout's global route met its 25 ps setup margin as in the sixth pass (+25.5 ps against
   +25.2 ps), and the ECO stage found setup +18.1 ps before repair where the sixth pass had -8.1 ps;
@@ -140,19 +150,17 @@ Closed by release 1.2:
 
 Open:
 
-- The metal-only rehearsal is not done. The stage (`make -f flow/Makefile metal`), its sign-off
-  configuration (`signoff/cormorant_trm_metal.toml`, with `frozen`) and the change list exist, but
-  in every form tried (fill in or out, with or without a global route in the session) the detailed
-  router read about a million violations on wires that the change did not touch, in its first iteration on
-  the release's database, and would have routed most of the layout again; each run was stopped.
-  A last run, let through its first iteration, counted 2,510,100 violations, reported wire
-  segments whose two ends coincide and 2,664 nets with broken connectivity, and crashed. The start
-  database's DEF has no such segment, so they arise inside the router when it takes the existing
-  routes in; the cause is open. So no database of the change exists, `frozen` has not been run, and the saving for the timing ECO's full reroute is not known.
-  Routing the changed nets in a scratch session from the DEF, with every other net held as special
-  wiring, was not tried.
+- The metal-only stage tears a touched net up whole: in the rehearsal the chain net's old run on
+  M5 went with it, so the change moved M5 and V4 where its new wiring needed only M2 to M4.
+  Keeping the untouched part of such a net's wiring was not built.
+- The metal-only stage's scratch route spends 9.2 of its 11.4 minutes in the router's pin access,
+  on one thread, for every cell of the layout.
+- `scripts/spare_check` takes no list of spares that a change has used: on the rehearsal's layout it
+  fails on group 88 (its buffer drives the new net), as it should, and a released metal-only change
+  would need that list.
 - The timing ECO inside `make signoff` still rebuilds every wire from the kept guides (43 minutes
-  in the seventh pass); changing it was not part of this release.
+  in the seventh pass); changing it was not part of this release, and the metal-only stage's
+  scratch route was not tried on it.
 - Spare flip-flops are assigned to `clk_ring` one by one from their neighbours, so one group near
   the ring node's edge has one flip-flop on each clock.
 - The spare logic is SLVT, for fixes on setup paths; RVT spares would leak less than the 10 uW
@@ -183,10 +191,11 @@ Open:
 | `scripts/signoff_summary REPORT --run TEXT` | a check table for `runs/` from a sign-off run's `report.json` |
 | `scripts/timing_tables [RUN] [--rst FILE] [--excerpts FOLDER]` | worst setup and hold slack of each clock and port group in every mode and corner from a sign-off run (`build/signoff/full`) for the integration notes (`doc/timing.rst`), and the three worst setup and hold paths of each mode as `runs/timing_MODE.txt`; fails on a missing report, section or unreadable line |
 | `klayout -zz -r scripts/layout_picture.py -rd def=DEF -rd png=PNG [-rd mode=readme]` | a picture of a placed or routed DEF; the readme mode draws the 800-pixel picture above (cells, macros by unit, notch, pins by interface, edge names) |
-| `make -f flow/Makefile metal METAL_CHANGE=eco/NAME.txt` | a metal-only change on the release's routed database (integration notes, "Metal-only changes"; its rehearsal has not finished, see "Release 1.2"): connections only, no cell added, moved or resized, the fill kept; tears up and routes again only the touched nets, with a scripted retry on DRT-1231; reports slacks before and after, nets routed again, changed layers and run time into `build/cormorant_trm_metal/` |
+| `make -f flow/Makefile metal METAL_CHANGE=eco/NAME.txt` | a metal-only change on the release's routed database (integration notes, "Metal-only changes"; rehearsal in "Release 1.2"): connections only, no cell added, moved or resized, the fill kept; tears up only the touched nets and routes them on M2 to M4 in a scratch session in which every other net is fixed special wiring, then copies their wires back; reports slacks before and after, nets routed again, changed layers and run time into `build/cormorant_trm_metal/` |
 | `signoff run signoff/cormorant_trm_metal.toml -D odb=... -D gds=...` | sign-off of a metal-only change, with `frozen` against the release's database |
 | `scripts/spare_check [--odb DB] [--groups FILE] [--table RST]` | every spare group whole, fixed, tied low and unused, and every standard-cell site within 15 um of a group; writes the integration notes' table of groups (`doc/spare_groups.rst`) |
 | `scripts/cell_count [DB] [NETLIST]` | placed cells by origin (synthesis, clock tree, repair, hold, spares, taps), for the specification's planned size |
+| `scripts/def_wire_scan FILE.def` | two-point wire segments, those whose ends coincide, and patches in a DEF's NETS section |
 | `scripts/route_diff BEFORE.def AFTER.def` | nets routed again and layers whose wiring changed between two DEFs of one layout, and whether cells, pins and supply wiring stayed |
 | `scripts/pin_order [--odb DB] [--lef LEF] [--rst FILE]` | the pin order of the routed database for the integration notes (`doc/pin_order.rst`), checked against the views' abstract and the specification's pin plan; fails on any difference |
 
