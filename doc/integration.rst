@@ -441,8 +441,9 @@ pin from +4.1 to +17.8 ps at FF.
 Its sign-off run with ``signoff/cormorant_trm_metal.toml`` ended with SIGNOFF
 PASS, ``frozen`` 16 of 16 (no cell added, removed, resized or moved, M6 to M9
 and V5 to V9 unchanged), hold +6.5 ps at FF (``runs/signoff_run_metal.rst``).
-A change that uses a spare leaves ``scripts/spare_check`` failing on that
-group, since the check has no list of used spares.
+After a change, ``scripts/spare_check --used eco/NAME.txt`` takes the spares
+that the change list names as used and checks the rest as before; without
+``--used`` it fails on each group whose spare the change took.
 
 
 Hand-off views

@@ -142,6 +142,13 @@ the rehearsal's build folder (run record "Metal-only rehearsal on release
      - the list of cells with ``_49558_`` moved by 1 nm (x 73494 to 73495)
      - fail, ``metal: 1 cells added, moved or resized (155392 against
        155392)``
+   * - ``scripts/spare_check --used``
+     - the rehearsal's layout with a change list that names
+       ``spare_87_buf0`` in place of ``spare_88_buf0`` (with the option, in
+       the commit after ``eab70dc``)
+     - fail, ``FAIL groups: ... {group 88: buf0/A is not on the group's
+       tie-low net, buf0/Y drives metal_spare_88_buf0_Y}`` (with the
+       rehearsal's own list: pass)
    * - ``scripts/def_wire_scan``
      - a file with no NETS section (``/etc/hostname``)
      - fail, ``def_wire_scan: FAIL, no whole NETS section``

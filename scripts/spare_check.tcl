@@ -1,6 +1,7 @@
 set odb_file $::env(SPARE_ODB)
 set groups_file $::env(SPARE_GROUPS)
 set reach $::env(SPARE_REACH)
+set used_file $::env(SPARE_USED)
 
 set kinds {
   flop0 SDFHx1_ASAP7_75t_R
@@ -31,7 +32,11 @@ proc check {name ok detail} {
   }
 }
 
-foreach file [list $odb_file $groups_file] {
+set files [list $odb_file $groups_file]
+if {$used_file ne ""} {
+  lappend files $used_file
+}
+foreach file $files {
   if {![file exists $file]} {
     puts "spare_check: FAIL, no file $file"
     exit 1
@@ -58,6 +63,30 @@ foreach line [lrange [split [read $file] \n] 1 end] {
   dict set expected $group [list $x $y]
 }
 close $file
+
+# spares that a metal-only change list uses: each spare named in its lines (comments aside) is
+# still checked for its place, size and hold, but not for tied inputs and open outputs
+set used {}
+if {$used_file ne ""} {
+  set file [open $used_file]
+  foreach line [split [read $file] \n] {
+    foreach name [regexp -all -inline {spare_\d+_\w+} [regsub {#.*$} $line ""]] {
+      lappend used $name
+    }
+  }
+  close $file
+  set used [lsort -unique $used]
+  if {![llength $used]} {
+    puts "spare_check: FAIL, $used_file names no spare"
+    exit 1
+  }
+  foreach name $used {
+    if {[$block findInst $name] eq "NULL"} {
+      puts "spare_check: FAIL, $used_file names $name, which is not in the database"
+      exit 1
+    }
+  }
+}
 
 # groups: whole, fixed, in place, inputs tied low, outputs open
 set found [dict create]
@@ -108,6 +137,9 @@ dict for {group expected_xy} $expected {
   }
   foreach entry $cells {
     lassign $entry kind inst
+    if {[$inst getName] in $used} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] in {POWER GROUND}} {
@@ -155,7 +187,7 @@ dict for {group cells} $found {
   }
 }
 check "groups" [expr {[dict size $expected] > 0 && ![llength $broken]}] \
-  "[dict size $found] of [dict size $expected] groups whole, fixed and tied [lrange $broken 0 3]"
+  "[dict size $found] of [dict size $expected] groups whole, fixed and tied[expr {[llength $used] ? " (used by the change, not tied: [join $used {, }])" : ""}] [lrange $broken 0 3]"
 
 # reach: on every row, each usable site within reach of a group (Manhattan, to the group's box),
 # usable being outside macros and their halo

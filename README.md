@@ -59,7 +59,8 @@ database, beside the locked limits, ended with **SIGNOFF PASS**: 30 checks passe
 and V5 to V9 unchanged; 0 cells added, removed, resized or moved, 3 nets routed again), setup
 +32.4 ps at SS and hold +6.5 ps at FF in fast mode (`runs/signoff_run_metal.rst`). On the change's
 layout scan shift (17 chains, 18,006 flip-flops), the clock tree and the cell share pass, and
-`scripts/spare_check` fails on group 88 alone, whose buffer the change uses. The stage's first form, which read the slacks in the
+`scripts/spare_check` passes with `--used` and the change list (group 88's buffer taken as used),
+and fails on group 88 without it. The stage's first form, which read the slacks in the
 routing session, never got through the router's first iteration: the extraction for those slacks
 had rewritten every wire in memory (zero-length points, the router's 122,645 patches gone).
 
@@ -155,9 +156,6 @@ Open:
   Keeping the untouched part of such a net's wiring was not built.
 - The metal-only stage's scratch route spends 9.2 of its 11.4 minutes in the router's pin access,
   on one thread, for every cell of the layout.
-- `scripts/spare_check` takes no list of spares that a change has used: on the rehearsal's layout it
-  fails on group 88 (its buffer drives the new net), as it should, and a released metal-only change
-  would need that list.
 - The timing ECO inside `make signoff` still rebuilds every wire from the kept guides (43 minutes
   in the seventh pass); changing it was not part of this release, and the metal-only stage's
   scratch route was not tried on it.
@@ -193,7 +191,7 @@ Open:
 | `klayout -zz -r scripts/layout_picture.py -rd def=DEF -rd png=PNG [-rd mode=readme]` | a picture of a placed or routed DEF; the readme mode draws the 800-pixel picture above (cells, macros by unit, notch, pins by interface, edge names) |
 | `make -f flow/Makefile metal METAL_CHANGE=eco/NAME.txt` | a metal-only change on the release's routed database (integration notes, "Metal-only changes"; rehearsal in "Release 1.2"): connections only, no cell added, moved or resized, the fill kept; tears up only the touched nets and routes them on M2 to M4 in a scratch session in which every other net is fixed special wiring, then copies their wires back; reports slacks before and after, nets routed again, changed layers and run time into `build/cormorant_trm_metal/` |
 | `signoff run signoff/cormorant_trm_metal.toml -D odb=... -D gds=...` | sign-off of a metal-only change, with `frozen` against the release's database |
-| `scripts/spare_check [--odb DB] [--groups FILE] [--table RST]` | every spare group whole, fixed, tied low and unused, and every standard-cell site within 15 um of a group; writes the integration notes' table of groups (`doc/spare_groups.rst`) |
+| `scripts/spare_check [--odb DB] [--groups FILE] [--table RST] [--used CHANGE_LIST]` | every spare group whole, fixed, tied low and unused (but the spares that a metal-only change list names, which need only be whole and in place), and every standard-cell site within 15 um of a group; writes the integration notes' table of groups (`doc/spare_groups.rst`) |
 | `scripts/cell_count [DB] [NETLIST]` | placed cells by origin (synthesis, clock tree, repair, hold, spares, taps), for the specification's planned size |
 | `scripts/def_wire_scan FILE.def` | two-point wire segments, those whose ends coincide, and patches in a DEF's NETS section |
 | `scripts/route_diff BEFORE.def AFTER.def` | nets routed again and layers whose wiring changed between two DEFs of one layout, and whether cells, pins and supply wiring stayed |
