@@ -1,6 +1,6 @@
 # Metal-only change, step 2: routes the touched nets in a scratch session read from the DEF of
 # the changed database. Every other net is made special, its wires and vias drawn as special
-# wiring with their exact shapes, so that the detailed router treats them as fixed and neither
+# wiring with their exact shapes (paths, vias and the router's patches), so that the detailed router treats them as fixed and neither
 # reads them as routes of its own nor moves them. Only the touched nets stay regular; they get
 # guides of their own on M1 to M4 and are routed there. The result is a scratch database whose
 # touched nets are copied back by flow/eco_metal_splice.py.
@@ -13,6 +13,7 @@
 #   METAL_DRC       router's violation report
 #   METAL_ROUTE_END_ITERATION, METAL_TOP_LAYER (M4)
 import os
+import re
 import sys
 import time
 
@@ -108,8 +109,51 @@ for net in block.getNets():
         odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
-print(f"metal: route: {held} nets held as special wiring ({boxes} rectangles, {vias} vias), "
-      f"{len(nets)} nets to route, {time.time() - started:.0f} s", flush=True)
+# The router's patches (RECT in the DEF) are not shapes of the wire's paths, so they are taken
+# from the DEF's NETS section: each one is an offset box at the point before it. Every RECT of
+# the section must be read (the first version missed those after TAPER, on the clock nets).
+patch = re.compile(r"(?:NEW|ROUTED)\s+(\S+)\s+(?:TAPER\s+|TAPERRULE\s+\S+\s+)?(?:MASK\s+\d+\s+)?"
+                   r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+"
+                   r"\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)")
+tech_db = tech.getDB().getTech()
+patches = 0
+rect_words = 0
+statement = []
+in_nets = False
+with open(env["METAL_DEF"]) as file:
+    for line in file:
+        if not in_nets:
+            in_nets = line.startswith("NETS ")
+            continue
+        if line.startswith("END NETS"):
+            break
+        statement.append(line)
+        if not line.rstrip().endswith(";"):
+            continue
+        text = " ".join(statement)
+        statement = []
+        rect_words += len(re.findall(r"\bRECT\b", text))
+        found = patch.findall(text)
+        if not found:
+            continue
+        name = text.split()[1].replace("\\", "")
+        net = block.findNet(text.split()[1]) or block.findNet(name)
+        if net is None:
+            fail(f"DEF net {name} is not in the block")
+        if net.getName() in nets:
+            fail(f"touched net {name} has patches in the DEF")
+        swire = net.getSWires()[0] if net.getSWires() else odb.dbSWire_create(net, "ROUTED")
+        for layer_name, x, y, dx0, dy0, dx1, dy1 in found:
+            layer = tech_db.findLayer(layer_name)
+            if layer is None:
+                fail(f"patch on unknown layer {layer_name} in net {name}")
+            x, y = int(x), int(y)
+            boxes += sbox_rect(swire, layer, x + int(dx0), y + int(dy0), x + int(dx1), y + int(dy1))
+            patches += 1
+if patches != rect_words:
+    fail(f"{rect_words} RECT in the DEF's nets, {patches} patches read")
+print(f"metal: route: {held} nets held as special wiring ({boxes} rectangles, {patches} of them "
+      f"patches, {vias} vias), {len(nets)} nets to route, {time.time() - started:.0f} s", flush=True)
 
 # guides: the box of the net's pins, 1 um wider on every side and on the gcell grid, on M1 to
 # the top layer of the change
