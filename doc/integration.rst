@@ -403,8 +403,8 @@ log in ``build/cormorant_trm_metal/logs``:
      - slacks of the start database, in a session that writes nothing
    * - ``7_2_metal_route`` (``flow/eco_metal_route.py``)
      - a scratch session read from the DEF: every other net becomes special
-       wiring with its exact shapes (segments and patches as rectangles, vias
-       as vias), so the detailed router holds it as fixed and can neither read
+       wiring with its exact shapes (path segments as rectangles, vias as
+       vias, and the router's patches, read from the DEF, as rectangles), so the detailed router holds it as fixed and can neither read
        it as its own routing nor move it; the touched nets get guides over
        their pins, 1 um wider, on M1 to M4, and are routed on M2 to M4; any
        violation left fails the step
@@ -435,7 +435,7 @@ tree and logic kept, and M6 to M9 and V5 to V9 unchanged.
 The rehearsal on release 1.2 (run record "Metal-only rehearsal on release
 1.2") put the spare buffer of group 88 in front of the scan input of
 ``u_cpl_rewrite.stage3_data[461]``: three nets routed again out of 66,182,
-no violation, 19.4 minutes from the start database to the GDS against the
+no violation, 21.8 minutes from the start database to the GDS against the
 timing ECO's 43 minutes of detailed routing alone, and the hold slack at that
 pin from +4.1 to +17.8 ps at FF.
 Its sign-off run with ``signoff/cormorant_trm_metal.toml`` ended with SIGNOFF

@@ -142,6 +142,11 @@ the rehearsal's build folder (run record "Metal-only rehearsal on release
      - the list of cells with ``_49558_`` moved by 1 nm (x 73494 to 73495)
      - fail, ``metal: 1 cells added, moved or resized (155392 against
        155392)``
+   * - route step: every patch of the DEF read
+     - the rehearsal's DEF, read by the step's first patch reader, which
+       missed patches written after ``TAPER`` (on the clock nets)
+     - fail, ``metal: route: 122634 RECT in the DEF's nets, 122606 patches
+       read`` (the reader at ``d20b44e``: 122,634 of 122,634)
    * - ``scripts/spare_check --used``
      - the rehearsal's layout with a change list that names
        ``spare_87_buf0`` in place of ``spare_88_buf0`` (with the option, in

@@ -1,7 +1,7 @@
 Sign-off run of the metal-only rehearsal
 ========================================
 
-Written by scripts/signoff_summary from the report of signoff run signoff/cormorant_trm_metal.toml -j 10 --record -D odb=build/cormorant_trm_metal/6_final.odb -D gds=build/cormorant_trm_metal/6_final.gds, in the working tree at 3ad7efc beside the locked limits, build linked to the seventh pass's build folder, on the database of make -f flow/Makefile metal METAL_CHANGE=eco/hold_stage3_data_461.txt (run record 'Metal-only rehearsal on release 1.2').
+Written by scripts/signoff_summary from the report of signoff run signoff/cormorant_trm_metal.toml -j 10 -D odb=build/cormorant_trm_metal/6_final.odb -D gds=build/cormorant_trm_metal/6_final.gds, in the working tree at d20b44e beside the locked limits, build linked to the seventh pass's build folder, on the database of make -f flow/Makefile metal METAL_CHANGE=eco/hold_stage3_data_461.txt at d20b44e (run record 'Metal-only rehearsal on release 1.2'); the record row in runs/signoff.csv was written by the first sign-off run of the second form, at 3ad7efc.
 
 Verdict: PASS.
 
@@ -111,7 +111,7 @@ Verdict: PASS.
      - pass
      - -
    * - record
-     - n/a
+     - pass
      - -
 
 Notes printed by the checks::
@@ -166,5 +166,4 @@ Notes printed by the checks::
   rebuilt: no [[rebuilt]] view is listed
   levels: no macro is a hardened block with a gds and no netlist
   faults: the project is over 3 GB, so its copies lack 124 built files of over 1 MB; a fault's needs = [paths] adds some
-  record: 16 figures were written to runs/signoff.csv, not compared
 

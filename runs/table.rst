@@ -240,8 +240,8 @@ macros and taps.
      - 65,866
      - 11,893
    * - metal-only rehearsal on release 1.2, second form: scratch route with every other net held as special wiring; then ``signoff run signoff/cormorant_trm_metal.toml --record``
-     - ``1453d04`` (stage), ``3ad7efc`` (sign-off run)
-     - sign-off run on the changed layout: SIGNOFF PASS, ``frozen`` 16 of 16, 3 nets routed again
+     - ``d20b44e`` (stage and sign-off run)
+     - sign-off run on the changed layout: SIGNOFF PASS, 31 checks, ``frozen`` 16 of 16, 3 nets routed again
      - +32.4
      - 0
      - +6.5
