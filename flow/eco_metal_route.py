@@ -190,6 +190,23 @@ for name, net in nets.items():
     print(f"metal: route: {name}: {len(pins)} pins, guide {gx0 / margin:.3f} {gy0 / margin:.3f} "
           f"{gx1 / margin:.3f} {gy1 / margin:.3f} um on {layers[0].getName()} to {top}", flush=True)
 
+# The router reads pin access for every cell in the block, which took ten minutes on one thread
+# for the whole layout. Cells that lie wholly outside the guides' box, widened by
+# METAL_WINDOW_MARGIN um (10), are taken out of the scratch session; their nets' wiring stays.
+window_margin = float(env.get("METAL_WINDOW_MARGIN", "10")) * margin
+wx0 = min(g.getBox().xMin() for n in nets.values() for g in n.getGuides()) - window_margin
+wy0 = min(g.getBox().yMin() for n in nets.values() for g in n.getGuides()) - window_margin
+wx1 = max(g.getBox().xMax() for n in nets.values() for g in n.getGuides()) + window_margin
+wy1 = max(g.getBox().yMax() for n in nets.values() for g in n.getGuides()) + window_margin
+removed = 0
+for inst in list(block.getInsts()):
+    box = inst.getBBox()
+    if box.xMax() < wx0 or box.xMin() > wx1 or box.yMax() < wy0 or box.yMin() > wy1:
+        odb.dbInst_destroy(inst)
+        removed += 1
+print(f"metal: route: {removed} cells outside {wx0 / margin:.3f} {wy0 / margin:.3f} {wx1 / margin:.3f} "
+      f"{wy1 / margin:.3f} um taken out of the scratch session, {len(block.getInsts())} kept", flush=True)
+
 bottom = env.get("METAL_BOTTOM_LAYER", "M2")
 routed = time.time()
 tcl(f"set_routing_layers -signal {bottom}-{top}")
