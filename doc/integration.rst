@@ -406,7 +406,10 @@ log in ``build/cormorant_trm_metal/logs``:
        wiring with its exact shapes (path segments as rectangles, vias as
        vias, and the router's patches, read from the DEF, as rectangles), so the detailed router holds it as fixed and can neither read
        it as its own routing nor move it; the touched nets get guides over
-       their pins, 1 um wider, on M1 to M4, and are routed on M2 to M4; any
+       their pins, 1 um wider, on M1 to M4, and are routed on M2 to M4; the
+       cells that lie wholly outside the guides' box, widened by
+       ``METAL_WINDOW_MARGIN`` (10 um), are taken out of the session, so the
+       router reads pin access for a few thousand cells, not all; any
        violation left fails the step
    * - ``7_3_metal_splice`` (``flow/eco_metal_splice.py``)
      - copies the touched nets' wires into the changed database and fails
@@ -435,9 +438,12 @@ tree and logic kept, and M6 to M9 and V5 to V9 unchanged.
 The rehearsal on release 1.2 (run record "Metal-only rehearsal on release
 1.2") put the spare buffer of group 88 in front of the scan input of
 ``u_cpl_rewrite.stage3_data[461]``: three nets routed again out of 66,182,
-no violation, 21.8 minutes from the start database to the GDS against the
-timing ECO's 43 minutes of detailed routing alone, and the hold slack at that
-pin from +4.1 to +17.8 ps at FF.
+no violation, and the hold slack at that pin from +4.1 to +17.8 ps at FF. With
+the cells outside the window taken out (``3601d01``) the stage took 11.2
+minutes from the start database to the GDS (2.5 minutes of routing), against
+the timing ECO's 43 minutes of detailed routing alone, and wrote the same
+database, byte for byte, as the run that was signed off (21.8 minutes, every
+cell in the session).
 Its sign-off run with ``signoff/cormorant_trm_metal.toml`` ended with SIGNOFF
 PASS, ``frozen`` 16 of 16 (no cell added, removed, resized or moved, M6 to M9
 and V5 to V9 unchanged), hold +6.5 ps at FF (``runs/signoff_run_metal.rst``).

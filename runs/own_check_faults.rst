@@ -154,6 +154,10 @@ the rehearsal's build folder (run record "Metal-only rehearsal on release
      - fail, ``FAIL groups: ... {group 88: buf0/A is not on the group's
        tie-low net, buf0/Y drives metal_spare_88_buf0_Y}`` (with the
        rehearsal's own list: pass)
+   * - ``scripts/gds_compare``
+     - the release's GDS against the rehearsal's
+     - fail, ``gds_compare: FAIL, ... differ`` (the rehearsal's second and
+       third runs' GDS: pass)
    * - ``scripts/def_wire_scan``
      - a file with no NETS section (``/etc/hostname``)
      - fail, ``def_wire_scan: FAIL, no whole NETS section``
