@@ -118,28 +118,46 @@ module reset_xcheck_tb;
     end
   end
 
+  // minimum reset lengths from the specification: core_rst_n 4 core cycles, ring_rst_n 4 ring cycles
+  real core_min;
+  real ring_min = 40.0;
+  reg core_after_ring = 1'b0;
+
   initial begin
     if ($test$plusargs("reduced"))
       rate_sel = 1'b1;
     if ($test$plusargs("skip_reset"))
       skip_reset = 1'b1;
-    if (skip_reset) begin
-      core_rst_n = 1'bx;
-      ring_rst_n = 1'bx;
-    end
+    if ($test$plusargs("core_after_ring"))
+      core_after_ring = 1'b1;
+    core_min = rate_sel ? 6.4 : 4.0;
+    core_rst_n = skip_reset ? 1'bx : 1'b1;
+    ring_rst_n = skip_reset ? 1'bx : 1'b1;
 
-    // both resets at their minimum lengths: 4 core cycles, 4 ring cycles
-    #40;
+    // real falling edges at 0.1 ns; ring_rst_n is released after its minimum; core_rst_n is
+    // released after its minimum, either before ring_rst_n (falling with it) or after it
+    // (falling 1 ns before the ring release)
+    #0.1;
     if (!skip_reset) begin
-      core_rst_n = 1'b1;
-      ring_rst_n = 1'b1;
-    end
+      ring_rst_n = 1'b0;
+      if (!core_after_ring) begin
+        core_rst_n = 1'b0;
+        #(core_min) core_rst_n = 1'b1;
+        #(ring_min - core_min) ring_rst_n = 1'b1;
+      end else begin
+        #(ring_min - 1.0) core_rst_n = 1'b0;
+        #1.0 ring_rst_n = 1'b1;
+        #(core_min - 1.0) core_rst_n = 1'b1;
+      end
+    end else
+      #(ring_min + core_min);
 
     // judged from the first edges after release, while the synchronizers and handshakes settle
     judging = 1'b1;
     #2000;
     judging = 1'b0;
-    $display("XCHECK %0s mode: %0d checks, %0d unknown", rate_sel ? "reduced" : "fast", checks, errors);
+    $display("XCHECK %0s mode, core_rst_n released %0s ring_rst_n: %0d checks, %0d unknown",
+             rate_sel ? "reduced" : "fast", core_after_ring ? "after" : "before", checks, errors);
     if (errors == 0 && checks > 0)
       $display("XCHECK PASS");
     else
