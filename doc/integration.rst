@@ -272,18 +272,20 @@ functional use.
 Hold-off
 ========
 
-After a core reset the block grants no request for ``HOLDOFF`` x 1024 core
-cycles, so that completions of requests sent before the reset drain first. The
-value must cover the fabric port's completion timeout *T* at the ``clk_a``
-period, so that it holds in both rate modes:
+The hold-off is active from a core reset until ``HOLDOFF`` x 1024 core cycles
+after the core has loaded its configuration. While it is active no request is
+granted and every completion is dropped and counted in ``HOLDOFF_DROPPED``, so
+that completions of requests sent before the reset drain first. The value must
+cover the fabric port's completion timeout *T* at the ``clk_a`` period, so that
+it holds in both rate modes:
 
 ``HOLDOFF >= T / (1024 x 1.0 ns)``
 
 The default of 50,000 covers 51.2 ms. ``HOLDOFF`` must be programmed before
-``core_rst_n`` is released for the first time, because the hold-off starts as
-soon as the core has loaded its configuration. The core compares the count with
-the value in use in every cycle, so a write during a hold-off changes its
-length.
+``core_rst_n`` is released for the first time, because the hold-off's count
+starts as soon as the core has loaded its configuration. The core compares the
+count with the value in use in every cycle, so a write during a hold-off
+changes its length.
 
 
 Fabric port
@@ -324,6 +326,10 @@ Host transmit
 Host transmit may hold ``host_cpl_ready`` low at any time. The block then stops
 taking completion beats from the fabric once its pipeline is full, and loses
 nothing.
+
+A core reset ends a host completion of several beats without its ``eop``
+(``host_cpl_valid`` is 0 from the fall of ``core_rst_n``). Host transmit is to
+discard such a completion.
 
 
 Power

@@ -386,7 +386,10 @@ inputs are ignored. The outputs behave as follows.
      - the last flip-flop of each chain in the netlist (0 in the RTL),
        meaningful only in shift mode
 
-A transfer is taken in the first cycle in which the ready is high. Ring flits
+A transfer is taken in the first cycle in which the ready is high. After a
+core reset the fabric completion port drops every beat up to the next beat with
+``fab_cpl_sop``: none of it reaches the host or a counter, so the fabric may
+finish or abandon a completion that the reset cut. Ring flits
 sampled at the first three ``clk_ring`` edges after ``ring_rst_n`` rises may be
 dropped, and every flit from the fourth edge on is handled. A reset of one
 domain does not force the outputs of the other. What each reset alone does to
@@ -470,7 +473,7 @@ OHC-C word.
      - requester ID
      - bits 15:3 must equal ``{bus, device}``, bits 2:0 are the function
    * - 76:64
-     - byte count remaining, 0 = 4096
+     - byte count remaining; 0 and 0x1000 both mean 4096
      - position in the request, final completion test
    * - 79:77
      - completion status
@@ -613,8 +616,9 @@ Latency and rate
 A completion that fills its chunk by itself or ends its request, with no slot
 of its request open, no earlier chunk of it waiting, its request at the head of
 its queue if ordered, ``host_cpl_ready`` high and no other traffic in the
-block, has its header valid on the host port exactly 8 cycles after the cycle
-in which its first beat was taken. With sustained unordered 256-byte reads
+block, has its header valid on the host port exactly 7 cycles after the cycle
+in which its first beat was taken for an unordered request, and 8 cycles after
+it for the head request of an ordered queue. With sustained unordered 256-byte reads
 returned as 64-byte completions, the fabric offering a beat in every cycle and
 ``host_cpl_ready`` held high, the block takes a beat in at least 99% of the
 cycles.
@@ -716,7 +720,8 @@ other bits of the write data are ignored.
      - ``STATUS``
      - RO
      - 0x00000000
-     - 0 configuration loaded in the core, 1 hold-off active
+     - 0 configuration loaded in the core, 1 hold-off active (high from the
+       core reset)
      -
    * - 0x44
      - ``UNEXPECTED``
@@ -755,7 +760,8 @@ released for 20 ``clk_ring`` cycles.
 After a core reset, ``STATUS`` bit 0 rises once the core has loaded the
 configuration. The core loads it only from a transfer whose request it has seen
 rise after its reset, so every register written before ``core_rst_n`` rose is
-in effect. The hold-off then lasts ``HOLDOFF`` x 1024 core cycles, counted in
+in effect. The hold-off (``STATUS`` bit 1) is active from the core reset until
+``HOLDOFF`` x 1024 core cycles after the configuration is loaded, counted in
 units of 1024 cycles against the ``HOLDOFF`` value in use in each cycle. No
 request is granted before it ends, and the first grant can follow in the next
 cycle. Requests are still taken into the holding registers while the hold-off

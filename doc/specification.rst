@@ -48,7 +48,7 @@ Sizes
 
 ``CONTEXTS`` is the only sizing parameter. It is a power of two, because the
 banks, the hash and the free-context search need one. The package value is
-1024. The accepted range is 512 to 1024, and the final value is the one whose
+512. The accepted range is 512 to 1024, and the final value is the one whose
 first placed cell count, with clock tree, hold and repair buffers included,
 comes nearest 50,000 cells.
 
@@ -217,8 +217,11 @@ nearest M1 and M3 track, x = 102.069 um (see Floorplan), and the core L is
 Units
 =====
 
-Every module is in its own file. Macros, clock gates and synchronizers are used
-only through their wrappers.
+Every module is in its own file. Macros and synchronizers are used only
+through their wrappers. The clock gates are made by synthesis: an ``ICGx1`` for
+each register enable shared by at least 8 flip-flops, its test enable tied low
+there and connected to ``scan_en`` when the flip-flops become scan flip-flops
+after floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +238,7 @@ only through their wrappers.
    * - ``trm_sync``
      - two-stage synchronizer without reset
    * - ``trm_clock_gate``
-     - integrated clock gate, test enable tied to ``scan_en``
+     - integrated clock gate wrapper; no module instantiates it
    * - ``trm_ctx_sram``
      - wrapper of ``fakeram_256x64``
    * - ``trm_slot_sram``
@@ -374,8 +377,8 @@ while a completion may still need it.
 Tags and hash
 =============
 
-Each function has a 4-bit generation *g*, advanced at every grant on that
-function. The tag of context (*w*, *s*) granted on function *f* is
+Each function has a 4-bit generation *g*, 0 after a core reset. A grant's tag
+carries the current *g*, which then advances by one on that function. The tag of context (*w*, *s*) granted on function *f* is
 
 ``tag = {g, w, s XOR M(f, g)}``
 
@@ -521,40 +524,55 @@ Completion pipeline
 ===================
 
 A header accepted in cycle T (``fab_cpl_valid``, ``fab_cpl_ready`` and
-``fab_cpl_sop`` high) is valid on the host port in cycle T+8 when no reorder,
-merge or bank conflict intervenes, which is the bypass case.
+``fab_cpl_sop`` high) is valid on the host port in cycle T+7 for an unordered
+request and in cycle T+8 for the head request of an ordered queue, when no
+reorder, merge or bank conflict intervenes, which is the bypass case. An
+unordered item enters the output head register in the cycle in which it is
+queued; an ordered chunk passes the ordering queue's release first, one cycle
+more.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 15 75
+   :widths: 10 12 12 66
 
    * - Stage
-     - Cycle
+     - Cycle, ordered
+     - Cycle, unordered
      - Work
    * - C0
+     - T
      - T
      - port register loaded with the header and first beat
    * - C1
      - T+1
+     - T+1
      - function and tag fields, hash, bank select, bank address
    * - C2
+     - T+2
      - T+2
      - bank read, insert buffer compare, key compare
    * - C3
      - T+3
+     - T+3
      - header rewrite, offset and start address, final completion test
    * - C4
      - T+4
-     - realignment, slot write or bypass
+     - T+4
+     - realignment, slot write or bypass; an unordered item is queued and
+       loaded into the output head register
    * - C5
      - T+5
-     - chunk completion, order check
+     - none
+     - chunk completion, order check, release from the ordering queue
    * - C6
      - T+6
+     - T+5
      - output select, slot read
    * - C7
      - T+7
-     - host port register loaded, header valid on the port in T+8
+     - T+6
+     - host port register loaded, header valid on the port in the next cycle
+       (T+8 ordered, T+7 unordered)
 
 A completion is final when its status is an error or when its byte count
 remaining equals its own byte count (length times 4). Its offset in the request
@@ -1431,7 +1449,7 @@ Targets
    * - Starting utilization
      - 53%
    * - Completion latency, bypass case
-     - 8 cycles
+     - at most 8 cycles (7 unordered, 8 at the head of an ordered queue)
    * - Unordered completion rate
      - one beat per cycle (``cpl_rate_pct`` at least 99)
    * - Ordered throughput
@@ -1731,7 +1749,7 @@ starts in every cycle. With no candidate it searches domain
 3. Every release is still the head's next chunk, in address order, and is
    made once, so the order within a request and within an ordered domain is
    unchanged. The fast release of a completion that arrives at the head, the
-   case of the 8-cycle latency, does not use the search.
+   case of the ordered head's 8-cycle latency, does not use the search.
 4. What differs at the ports is the cycle in which a chunk found by the
    search leaves, and with it the interleaving of different domains at the
    host port. "Cormorant-TRM interface" (section "Collisions") leaves the
