@@ -9,8 +9,10 @@ The block serves eight host domains over 512 shared contexts (`CONTEXTS`, which 
 in SystemVerilog, taken to layout in ASAP7 at 1.0 GHz.
 
 **Status.** Release 1.2 adds spare cells for metal-only fixes, and a metal-only ECO stage, to the
-signed-off design; its function, RTL, testbench, constraints and locked limits are those of release
-1.1. Its layout was built and signed off by `make signoff` with `SIGNOFF_RECORD=1` in a clean clone
+signed-off design; its function, RTL, testbench, constraints and locked limits were those of release
+1.1. Since the release the locked limits plan 50,000 cells (100,000 before), and the four-state
+reset check releases each reset at its minimum length; both checks pass on the release's RTL at
+`3557f7f` (run record `runs/reset_check_and_size.rst`). Its layout was built and signed off by `make signoff` with `SIGNOFF_RECORD=1` in a clean clone
 of commit `d15d901`, beside the locked limits (the seventh full pass, run record "Seventh full pass:
 spare cells" in `runs/full_pass.rst`): **SIGNOFF PASS** in the modes `fast`, `reduced` and `shift` on one routed
 layout, 29 checks passed, `faults` among them, and record written (`runs/signoff_run_seventh.rst`),
@@ -75,10 +77,10 @@ rewritten every wire in memory (zero-length points, the router's 122,645 patches
 | clock, fast mode | 1.0 ns at SS | setup +32.4 ps at SS; hold +4.1 ps at FF | seventh full pass, sign-off run |
 | clock, reduced and shift modes | 1.6 ns and 10 ns | setup +332.2 ps and +381.3 ps at SS; hold +4.1 ps and +4.1 ps at FF | same |
 | unordered completion rate | at least 99% of one beat a cycle | 100% (`cpl_rate_pct`) | same, bench run `test=workload` |
-| header latency, no reorder or merge | at most 8 cycles | 8 (`cpl_latency_cycles`) | same, run `test=latency+backtoback` |
+| header latency, no reorder or merge | at most 8 cycles | 8 (`cpl_latency_cycles`), at the head of an ordered queue; 7 for an unordered request | same, run `test=latency+backtoback` |
 | ordered throughput | reported on its own | 69.4% of the beats a cycle in that run | same, run `test=ordered` |
 | back-to-back grants of one domain | every cycle | 200 grants in 200 cycles beside two domains at their quota, at the committed seed and at seeds 3, 9 and 11 (bench runs); seeds 1 to 30 all 200 | same; the seed sweep in the specification, "Context table" |
-| cells | about 50,000 as placed; planned size at 512 contexts in the specification, "Sizes" | 65,866 placed on the routed layout, 1,316 of them spares (the corrected planned size, divided by origin in the specification); 50,551 logic cells as the `size` check counts them, 54,511 from synthesis | same, `scripts/cell_count` |
+| cells | about 50,000 as placed; planned size at 512 contexts in the specification, "Sizes" | 65,866 placed on the routed layout, 1,316 of them spares (the corrected planned size, divided by origin in the specification); 50,551 logic cells as the `size` check counts them (at most 75,000 with 50,000 planned), 54,511 from synthesis | same, `scripts/cell_count`; `size` against the 50,000 planned: `signoff run --only lock,size` at `3557f7f` |
 | SRAMs | 14 planned | 12 (two context banks go at 512 contexts) | `runs/contexts.rst` |
 | spare cells | 1.5% to 2% of the placed cells, every site within about 15 um of a group | 94 groups of 14 cells, 1,316 cells, 2.00% of 65,866; every row within 15 um of a group, largest distance 14.71 um; all whole, fixed, tied and unused after the ECO | same, `scripts/spare_check` |
 | utilization of the L | 53% at the start | 53.8% at synthesis (spares aside), 60.4% on the routed layout | same, `scripts/cell_share` |
@@ -91,7 +93,7 @@ rewritten every wire in memory (zero-length points, the router's 122,645 patches
 | netlist against the RTL (`rtl`), gate-level simulation | pass | pass, 7 of 7 and 24 of 24 items | same |
 | mutants | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20); the four survivors are argued in the specification's test plan | same |
 | RTL coverage | 90% lines and branches | 99.8% of lines, 99.6% of branches | same, and in CI |
-| four-state reset | no unknown control output | none in fast and reduced mode; pass | same, `scripts/reset_xcheck` |
+| four-state reset | no unknown control output | none in fast and reduced mode, `core_rst_n` released at its minimum (4 ns, 6.4 ns) before and after `ring_rst_n` (40 ns); pass | `make xcheck` at `3557f7f` (the seventh pass ran an earlier form with both resets low from time 0 to 40 ns) |
 | uncertainty, port budgets, derates, exceptions | specification's | `sdc`, `constrained` and `exceptions` pass in all three modes | same, sign-off run |
 | 100 switchovers, 500 ps minimum pulse | none under 500 ps, completions intact | pass: 100 switchovers (50 each way), shortest pulse 500.0 ps at the rate mux output and the core clock with ideal cells, no completion lost (`runs/switchover.rst`, commit `d15d901`) | same, `scripts/switchover` |
 | own checks fail on a planted fault | each | `faults` passes, 5 of 5: a bypassed scan flip-flop, a late register, a glitching mux, an SLVT swap and a missing spare group each fail their check | same, sign-off run |
@@ -154,6 +156,19 @@ Closed by release 1.2:
   +25.2 ps), and the ECO stage found setup +18.1 ps before repair where the sixth pass had -8.1 ps;
   the cause of that difference was not looked into.
 
+Closed since release 1.2:
+
+- The four-state reset check drives real reset edges and releases `core_rst_n` at its minimum
+  length in each rate mode, once before and once after `ring_rst_n` at its own minimum; it passes
+  (`runs/reset_check_and_size.rst`).
+- The `size` check passes beside the locked limits' 50,000 planned cells (50,551 against at most
+  75,000). No full sign-off run has been made beside these limits; the release's runs were made
+  beside the earlier ones (100,000 planned).
+- The documents state the completion latency per case (7 cycles unordered, 8 at the head of an
+  ordered queue), the package value of `CONTEXTS` (512), the generation a grant's tag carries, when
+  the hold-off is active, what happens to fabric and host completions that a core reset cuts, the
+  two encodings of a 4096-byte count, and how the clock gates are made.
+
 Open:
 
 - The metal-only stage tears a touched net up whole: in the rehearsal the chain net's old run on
@@ -184,7 +199,7 @@ Open:
 | `make ci` | the checks run on every landing: bench, mutants, coverage, four-state reset check, flow through global placement, floorplan and scan-chain targets, spare groups at placement, early sign-off in every mode |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make lint` | Verilator lint of the RTL |
-| `make xcheck` | four-state reset simulation in Icarus |
+| `make xcheck` | four-state reset simulation in Icarus, both resets at their minimum lengths, in each rate mode, the core reset released before and after the ring reset |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage, under `build/cormorant_trm/` |
 | `make views` | hand-off views from the routed database (integration notes, "Hand-off views") |
 | `make switchover` | 100 rate switchovers with resets at random phase; writes `runs/switchover.rst` |
