@@ -618,10 +618,10 @@ of its request open, no earlier chunk of it waiting, its request at the head of
 its queue if ordered, ``host_cpl_ready`` high and no other traffic in the
 block, has its header valid on the host port exactly 7 cycles after the cycle
 in which its first beat was taken for an unordered request, and 8 cycles after
-it for the head request of an ordered queue. With sustained unordered 256-byte reads
-returned as 64-byte completions, the fabric offering a beat in every cycle and
-``host_cpl_ready`` held high, the block takes a beat in at least 99% of the
-cycles.
+it for the head request of an ordered queue. With sustained unordered 256-byte
+reads returned as 64-byte completions, the fabric offering a beat in every
+cycle and ``host_cpl_ready`` held high, the block takes a beat in at least 99%
+of the cycles.
 
 
 Register ring
