@@ -709,7 +709,7 @@ other bits of the write data are ignored.
      - RW
      - 0x0000c350
      - 15:0 hold-off in units of 1024 core cycles
-     - none, 0 gives no hold-off
+     - none; 0 ends the hold-off when the configuration is loaded
    * - 0x20 + 4d
      - ``QUOTA0`` to ``QUOTA7``
      - RW

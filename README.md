@@ -164,10 +164,6 @@ Closed since release 1.2:
 - The `size` check passes beside the locked limits' 50,000 planned cells (50,551 against at most
   75,000). No full sign-off run has been made beside these limits; the release's runs were made
   beside the earlier ones (100,000 planned).
-- The documents state the completion latency per case (7 cycles unordered, 8 at the head of an
-  ordered queue), the package value of `CONTEXTS` (512), the generation a grant's tag carries, when
-  the hold-off is active, what happens to fabric and host completions that a core reset cuts, the
-  two encodings of a 4096-byte count, and how the clock gates are made.
 
 Open:
 
