@@ -442,7 +442,8 @@ block does not check this.
 On the fabric port the requester ID is ``{bus[7:0], device[4:0], function}``,
 where bus and device come from ``BRIDGE`` and the function is
 ``FUNC_MAP[domain]``. The tag is the 14-bit extended tag of the request's
-context. At any time the tags of outstanding requests of one function are all
+context, formed as given in "Cormorant-TRM specification", section "Tags and
+hash". At any time the tags of outstanding requests of one function are all
 different. A tag can repeat once its earlier request has completed at the host.
 Every other bit equals the bit offered by the translation unit.
 

@@ -925,7 +925,7 @@ module cormorant_trm_tb;
         end else begin
           gen = gen ^ 4'(random_range(1, 15));
         end
-        tag = tag_of(func, gen, way_of(CTX_BITS'(r.ctx)), set_of(CTX_BITS'(r.ctx)));
+        tag = context_tag(func, gen, r.ctx);
         requester = {core_cfg.bus, core_cfg.device, func};
       end
       remaining = r.bytes - r.received;

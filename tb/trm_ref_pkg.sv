@@ -67,13 +67,44 @@ package trm_ref_pkg;
     return tag[TAG_BITS-1 -: GEN_BITS];
   endfunction
 
+  // the tag format is computed here from its definition, not with the design's
+  // package functions, so that a fault in those functions shows at the ports
+  localparam int WAY_BIT = $clog2(CONTEXTS) - 1;
+
+  function automatic int set_mixing(input logic [2:0] func, input logic [GEN_BITS-1:0] gen);
+    int m;
+    int left;
+    int right;
+    m = int'({func, gen});
+    left = (m << 2) | (m >> 5);
+    right = ((m & 3) << 7) | m;
+    return (left ^ right) % (CONTEXTS / 2);
+  endfunction
+
+  function automatic int context_number(input int way, input int set);
+    return (set >> 1) * 4 + way * 2 + set % 2;
+  endfunction
+
+  function automatic logic [TAG_BITS-1:0] context_tag(input logic [2:0] func, input logic [GEN_BITS-1:0] gen,
+                                                      input int ctx);
+    int way;
+    int set;
+    way = (ctx >> 1) % 2;
+    set = (ctx >> 2) * 2 + ctx % 2;
+    return TAG_BITS'(int'(gen) * 1024 + way * (1 << WAY_BIT) + (set ^ set_mixing(func, gen)));
+  endfunction
+
   function automatic int tag_context(input logic [2:0] func, input logic [TAG_BITS-1:0] tag);
-    return int'(ctx_of(tag[SET_BITS], set_of_tag(func, tag)));
+    int way;
+    int set;
+    way = (int'(tag) >> WAY_BIT) % 2;
+    set = (int'(tag) % (CONTEXTS / 2)) ^ set_mixing(func, tag_gen(tag));
+    return context_number(way, set);
   endfunction
 
   // a tag is well formed when it is exactly the tag of the context that it names
   function automatic bit tag_well_formed(input logic [2:0] func, input logic [TAG_BITS-1:0] tag);
-    return tag_of(func, tag_gen(tag), tag[SET_BITS], set_of_tag(func, tag)) == tag;
+    return context_tag(func, tag_gen(tag), tag_context(func, tag)) == tag;
   endfunction
 
   // completion headers

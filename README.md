@@ -12,7 +12,8 @@ in SystemVerilog, taken to layout in ASAP7 at 1.0 GHz.
 signed-off design; its function, RTL, testbench, constraints and locked limits were those of release
 1.1. Since the release the locked limits plan 50,000 cells (100,000 before), and the four-state
 reset check releases each reset at its minimum length; both checks pass on the release's RTL at
-`3557f7f` (run record `runs/reset_check_and_size.rst`). Its layout was built and signed off by `make signoff` with `SIGNOFF_RECORD=1` in a clean clone
+`3557f7f` (run record `runs/reset_check_and_size.rst`). The testbench now forms and decodes tags
+with its own functions (run record `runs/tag_format_test.rst`); the RTL is unchanged. Its layout was built and signed off by `make signoff` with `SIGNOFF_RECORD=1` in a clean clone
 of commit `d15d901`, beside the locked limits (the seventh full pass, run record "Seventh full pass:
 spare cells" in `runs/full_pass.rst`): **SIGNOFF PASS** in the modes `fast`, `reduced` and `shift` on one routed
 layout, 29 checks passed, `faults` among them, and record written (`runs/signoff_run_seventh.rst`),
@@ -164,9 +165,16 @@ Closed since release 1.2:
 - The `size` check passes beside the locked limits' 50,000 planned cells (50,551 against at most
   75,000). No full sign-off run has been made beside these limits; the release's runs were made
   beside the earlier ones (100,000 planned).
+- The testbench checks the tag format of the specification with functions of its own instead of
+  the design package's. A fault in the package's set mixing (bit 0 of the mixing value dropped)
+  passed every run before and fails all twelve now (`runs/tag_format_test.rst`).
 
 Open:
 
+- The testbench still takes the header field positions, register offsets, reset values,
+  identification value and request size from the design package, so a one-line fault there
+  changes both alike. Two such faults (`ID_VALUE` with its last bit cleared, a length of 0 read
+  as 4,092 bytes) pass every run (`runs/tag_format_test.rst`).
 - The metal-only stage tears a touched net up whole: in the rehearsal the chain net's old run on
   M5 went with it, so the change moved M5 and V4 where its new wiring needed only M2 to M4.
   Keeping the untouched part of such a net's wiring was not built.
