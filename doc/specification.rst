@@ -268,7 +268,8 @@ after floorplan.
 
 The constants, header field positions, register offsets, the configuration and
 status structures, the table entry and the tag and hash functions are held in
-the package ``trm_pkg``, which the RTL and the testbench share.
+the package ``trm_pkg``. The testbench shares the package with the RTL, but
+forms and decodes tags with functions of its own.
 
 
 Tag allocation
