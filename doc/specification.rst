@@ -1545,11 +1545,8 @@ tag names a context that is still live, or whose bit 9 is set at 512 contexts,
 fails the run. The rest of what the testbench takes from the design's package
 is shared with the design: types and sizes, header field positions, register
 offsets and reset values, the identification value and the request size. A
-one-line fault there changes the design and the testbench alike, so no run can
-show it. In a copy of the project, ``ID_VALUE`` with its last bit cleared and a
-length of 0 read as 4,092 bytes each passed all twelve runs, while the
-completion status field moved down by one bit failed all twelve (run record
-"Tag format in the testbench").
+one-line fault there changes the design and the testbench alike, so a run can
+miss it.
 
 A separate script runs 100 rate switchovers at random phase, with resets at
 random phase in both rate modes, and writes the switchover record. It checks

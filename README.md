@@ -166,8 +166,7 @@ Closed since release 1.2:
   75,000). No full sign-off run has been made beside these limits; the release's runs were made
   beside the earlier ones (100,000 planned).
 - The testbench checks the tag format of the specification with functions of its own instead of
-  the design package's. A fault in the package's set mixing (bit 0 of the mixing value dropped)
-  passed every run before and fails all twelve now (`runs/tag_format_test.rst`).
+  the design package's (`runs/tag_format_test.rst`).
 
 Open:
 
